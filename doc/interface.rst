@@ -1,0 +1,336 @@
+Pollux-XTC interface
+====================
+
+This is what you see at the ports and registers of ``xtc_top`` and ``xtc_tile``. It is complete
+enough to verify the block from. The arithmetic and the row rules are in the Pollux-XTC
+specification.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, ``clk`` divided by 2, rising with a rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 8 ``clk`` cycles
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - configuration reset, active low, at least 8 ``cfg_clk`` cycles
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - static
+     - scan shift enable and scan mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - ``clk``, ``cfg_clk``
+     - scan chains; chains 0 to 7 on ``clk``, chain 8 on ``cfg_clk``
+   * - ``pix_in_data``
+     - in
+     - 180
+     - ``clk``
+     - input beat, pixel ``t`` in bits ``[30t+29:30t]``
+   * - ``pix_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - beat valid
+   * - ``pix_in_sof``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a frame
+   * - ``pix_in_eol``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a row
+   * - ``pix_in_ready``
+     - out
+     - 1
+     - ``clk``
+     - beat accepted when ``pix_in_valid`` and ``pix_in_ready`` are high at a rising edge
+   * - ``pix_out_data``
+     - out
+     - 180
+     - ``clk``
+     - compensated beat, same layout as ``pix_in_data``
+   * - ``pix_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - output beat valid
+   * - ``pix_out_sof``
+     - out
+     - 1
+     - ``clk``
+     - the beat was accepted with ``pix_in_sof``
+   * - ``pix_out_eol``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a row
+   * - ``pix_out_ready``
+     - in
+     - 1
+     - ``clk``
+     - output beat taken when ``pix_out_valid`` and ``pix_out_ready`` are high at a rising edge
+   * - ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``
+     - in, in, out
+     - 12, 1, 1
+     - ``cfg_clk``
+     - write address channel
+   * - ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - ``cfg_clk``
+     - write data channel
+   * - ``axi_bresp``, ``axi_bvalid``, ``axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``cfg_clk``
+     - write response channel
+   * - ``axi_araddr``, ``axi_arvalid``, ``axi_arready``
+     - in, in, out
+     - 12, 1, 1
+     - ``cfg_clk``
+     - read address channel
+   * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``cfg_clk``
+     - read data channel
+
+Pixel stream
+~~~~~~~~~~~~
+
+Both pixel interfaces follow the valid/ready rules of AXI4-Stream. Once ``pix_out_valid`` is high,
+it stays high and the output beat stays unchanged until the beat is taken. ``pix_in_ready`` and
+``pix_out_valid`` are driven from registers. ``pix_in_ready`` is low while the core domain is in
+reset, and while ENABLE is clear and no row is in progress. Flags are ignored on a beat that is not
+accepted.
+
+With the output ready and ENABLE set, ``pix_in_ready`` stays high, so a row can be delivered at one
+beat per cycle and rows can follow each other with no gap. Each accepted beat then leaves on
+``pix_out_*`` exactly 14 cycles after it was accepted.
+
+Configuration registers
+-----------------------
+
+The slave decodes ``axi_awaddr`` and ``axi_araddr`` in full. An address above 0x00C, or one whose
+bits [1:0] are not zero, is answered with SLVERR, a read of it returns 0 and a write changes
+nothing. A write whose ``axi_wstrb`` is not 4'b1111 is answered with SLVERR and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 14 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5854_01SS
+     - [31:16] 0x5854, [15:8] revision 0x01, [7:0] SEGMENTS (0x10). A write is ignored and answered
+       with OKAY.
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0000
+     - [0] ENABLE. Other bits read 0 and ignore writes. Reset by ``cfg_rst_n``.
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - see fields
+     - [0] IDLE, read-only. [1] ROW_ERROR, sticky, cleared by writing 1 and by ``rst_n``. Other bits
+       read 0. IDLE reads 0 while the core is in reset.
+   * - 0x00C
+     - COEF_DATA
+     - RW
+     - 0x0000_0000
+     - Write: shifts [15:0] and then [31:16] into the coefficient chain. Read: the last two words
+       that left the chain, the earlier one in [15:0]. Cleared by ``rst_n``.
+
+STATUS.IDLE is 1 when the core domain is out of reset, CTRL.ENABLE is 0, no row is in progress and
+the pipeline, both skid buffers and the SRAM write buffer are empty.
+
+Transaction rules
+~~~~~~~~~~~~~~~~~
+
+The slave handles one transaction at a time. It accepts a write when both ``axi_awvalid`` and
+``axi_wvalid`` are high, and takes the address and the data in the same cycle. It accepts a read
+when ``axi_arvalid`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - write and read requested in the same cycle
+     - The write is accepted first. The read is accepted after the write response has been taken,
+       and returns the state after the write.
+   * - read while a write waits for its response
+     - The read waits until the write response has been taken.
+   * - back-to-back COEF_DATA writes
+     - Each write makes its two shifts before it is answered, so the shifts of successive writes
+       never interleave, and each read of COEF_DATA after a response returns that write's
+       read-back.
+   * - COEF_DATA write with STATUS.IDLE at 0
+     - SLVERR, no shift.
+   * - COEF_DATA write while ``rst_n`` is asserted or the core is still in reset
+     - SLVERR, no shift.
+   * - ``rst_n`` asserted while a COEF_DATA write waits for its shifts
+     - SLVERR. The reset clears the tables.
+   * - ``cfg_rst_n`` asserted during a transaction
+     - The transaction is dropped without a response. Shifts that have started in the core
+       finish.
+   * - CTRL write that clears ENABLE during a row
+     - OKAY. The row runs to its end, then ``pix_in_ready`` falls and IDLE rises once the pipeline
+       is empty.
+   * - CTRL write that sets ENABLE
+     - OKAY. Beats are accepted from then on, the first as index 0 of a row.
+   * - STATUS write
+     - OKAY. A 1 in bit 1 clears ROW_ERROR. If a row ends with a wrong length in the same cycle,
+       ROW_ERROR stays set.
+   * - ID write
+     - OKAY, no effect.
+
+A response comes at the earliest in the cycle after the transaction is accepted. A COEF_DATA write
+that is accepted with IDLE set is answered once its two shifts are done, within 8 ``cfg_clk``
+cycles.
+
+Tile ports
+----------
+
+``xtc_tile`` has ``clk`` only. Every input is driven by a register in the top or in a neighboring
+tile, and every output is driven straight from a register of the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 8 58
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - synchronized core reset from the top, active low
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - north
+     - scan shift enable, scan mode
+   * - ``adv``
+     - in
+     - 1
+     - north
+     - advance enable of every pipeline register
+   * - ``coef_shift``
+     - in
+     - 1
+     - north
+     - shift enable of the coefficient chain
+   * - ``feed_code``
+     - in
+     - 30
+     - north
+     - the tile's pixel, red in [9:0]
+   * - ``feed_prev``
+     - in
+     - 30
+     - north
+     - the previous row's output codes of the same pixel
+   * - ``feed_first_row``
+     - in
+     - 1
+     - north
+     - the beat belongs to a first row: zero swing in every lane
+   * - ``feed_west_edge``
+     - in
+     - 1
+     - north
+     - use the west edge value in place of ``west_lat_in`` (tile 0, first beat of a row)
+   * - ``feed_east_edge``
+     - in
+     - 1
+     - north
+     - use the east edge value in place of ``east_lat_in`` (tile 5, last beat of a row)
+   * - ``comp_code``
+     - out
+     - 30
+     - north
+     - compensated pixel, 9 advances after the pixel entered the tile's input register
+   * - ``west_lat_in``
+     - in
+     - 16
+     - west
+     - lateral term of the column west of lane 0, for the beat in stage 4
+   * - ``east_lat_out``
+     - out
+     - 16
+     - east
+     - lane 2's lateral term, stage 4
+   * - ``west_lat_out``
+     - out
+     - 16
+     - west
+     - lane 0's lateral term, stage 5
+   * - ``west_lat_lead``
+     - out
+     - 16
+     - west
+     - lane 0's lateral term, stage 4
+   * - ``east_lat_in``
+     - in
+     - 16
+     - east
+     - lateral term of the column east of lane 2, for the beat in stage 5
+   * - ``coef_in``, ``coef_out``
+     - in, out
+     - 16, 16
+     - west, east
+     - coefficient chain
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - west, east
+     - scan chains
+
+The east and west pins of a pair (``west_lat_in`` and ``east_lat_out``, ``west_lat_out`` and
+``east_lat_in``, ``coef_in`` and ``coef_out``, ``scan_in`` and ``scan_out``) sit at the same
+heights, so that abutted tiles connect straight across.

@@ -1,0 +1,392 @@
+Pollux-XTC specification
+========================
+
+Pollux-XTC is the data-line crosstalk compensator of a 4K OLED timing controller. Every subpixel
+column of the panel has its own data line. When a row is written, the swing of that line from the
+previous row, together with the swings of the two neighboring lines, couples an error into the
+pixel. The block predicts the error from piecewise-linear tables and pre-distorts each 10-bit code
+so that the panel receives the intended value.
+
+The block is a hard macro, ``xtc_top``, in IHP SG13G2 at a core clock of 115 MHz. It contains six
+copies of one hardened tile, ``xtc_tile``, and six 512x64 single-port SRAMs. Pixels enter six at a
+time as a 180-bit beat, and a 3840-pixel row takes 640 beats at one beat per cycle.
+
+The port and register details are in the Pollux-XTC interface description. This document covers
+the function, the arithmetic, the pipeline, the memories, resets, clocking and the physical plan.
+
+Pixel format
+------------
+
+A beat holds six pixels. Pixel 0 is in bits [29:0] and is the westmost pixel of the beat on the
+row. Within pixel ``t``, red is bits ``30t+9`` down to ``30t``, green the next ten bits and blue the
+ten above. Red, green and blue are also the order of the subpixel columns on the panel, from west
+to east. So the panel column of lane ``k`` (0 red, 1 green, 2 blue) of pixel ``t`` in beat index
+``b`` is ``x = 3 * (6b + t) + k``, and its neighbors are columns ``x - 1`` and ``x + 1``.
+
+Tile ``t`` handles pixel ``t`` of every beat, with one lane per color.
+
+Arithmetic
+----------
+
+Each lane computes its output from its code ``c`` (row ``r``) and ``p``, the compensated output
+code of the same column in the previous row. All shifts below are arithmetic, so ``>>> k`` is
+``floor(x / 2^k)``, and every rounding is half up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - quantity
+     - definition
+     - format
+   * - swing ``d``
+     - ``c - p``, or 0 in a first row (see `Rows and frames`_)
+     - 11-bit signed, -1023 to 1023
+   * - vertical term ``V``
+     - ``PWL_s(VT, d)`` with the lane's vertical table
+     - 16-bit signed, 1/64 code
+   * - lateral term ``L``
+     - ``PWL_s(LT, d)`` with the lane's lateral table
+     - 16-bit signed, 1/64 code
+   * - sum ``s``
+     - ``V + L_west + L_east``, the lateral terms of columns ``x - 1`` and ``x + 1``
+     - 18-bit signed, cannot overflow
+   * - gain ``g``
+     - ``PWL_g(GT, c)`` with the lane's gain table
+     - 12-bit unsigned, 1/1024
+   * - error ``e``
+     - ``(s * g + 512) >>> 10``
+     - 20-bit signed, cannot overflow
+   * - output
+     - ``clamp(c + ((e + 32) >>> 6), 0, 1023)``
+     - 10-bit unsigned
+
+Piecewise-linear tables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``SEGMENTS`` (written ``S`` below) is a power of two from 8 to 32. It is set once for the design in
+the package ``xtc_pkg``. Every table has ``S`` uniform segments, each with a base and a slope.
+
+A swing table covers ``d`` from -1024 to 1023. With ``u = d + 1024`` (11 bits, unsigned) and
+``w = 11 - log2(S)``, the segment is ``u >> w`` and the offset ``o = u mod 2^w``. Bases are 16-bit
+signed and slopes 12-bit signed.
+
+.. code-block:: text
+
+   PWL_s(T, d) = sat16( T.base[u >> w] + ((T.slope[u >> w] * o + 8) >>> 4) )
+
+``sat16`` saturates to -32768 and 32767. A zero swing gives ``u = 1024``, which is segment
+``S/2`` at offset 0, so its term is exactly ``T.base[S/2]``.
+
+The gain table covers ``c`` from 0 to 1023. With ``wg = 10 - log2(S)``, the segment is
+``c >> wg`` and the offset ``og = c mod 2^wg``. Bases are 12-bit unsigned and slopes 8-bit signed.
+
+.. code-block:: text
+
+   PWL_g(T, c) = clamp( T.base[c >> wg] + ((T.slope[c >> wg] * og + 2) >>> 2), 0, 4095 )
+
+With ``S = 16``, ``w = 7`` and ``wg = 6``. The sum ``s`` lies within three 16-bit terms, so it fits
+18 bits, and ``|s * g / 1024|`` stays below ``2^19``, so ``e`` fits 20 bits without saturation.
+
+Lateral neighbors and panel edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a tile, lane 1 takes ``L`` from lanes 0 and 2. Lane 0 takes its west term from lane 2 of
+the tile to its west, and lane 2 its east term from lane 0 of the tile to its east, in the same
+beat. Tile 0's west neighbor is lane 2 of tile 5 in the previous beat of the row, and tile 5's
+east neighbor is lane 0 of tile 0 in the next beat of the row.
+
+Swings beyond the panel edges count as zero. At the first beat of a row (index 0), tile 0 lane 0
+uses the base of segment ``S/2`` of tile 0's own lane 2 lateral table as its west term. At the last
+beat of a row, tile 5 lane 2 uses the base of segment ``S/2`` of tile 5's own lane 0 lateral table
+as its east term. Every tile holds its own copy of the tables, so the reference model uses the
+copy of the tile named here.
+
+Coefficient tables and chain order
+----------------------------------
+
+A lane holds ``76 * S`` table bits (1216 with ``S = 16``), grouped as ``N = 4.75 * S`` words of
+16 bits (76 words). Word ``i`` holds image bits ``[16i + 15 : 16i]``, and the fields lie in the
+lane's image as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - image bits of segment ``k``
+     - width
+   * - vertical base
+     - ``16k``
+     - 16, signed
+   * - lateral base
+     - ``16S + 16k``
+     - 16, signed
+   * - vertical slope
+     - ``32S + 12k``
+     - 12, signed
+   * - lateral slope
+     - ``44S + 12k``
+     - 12, signed
+   * - gain base
+     - ``56S + 12k``
+     - 12, unsigned
+   * - gain slope
+     - ``68S + 8k``
+     - 8, signed
+
+The tables form one 16-bit shift chain. It enters tile 0 on ``coef_in``, passes lanes 0, 1 and 2
+of each tile, and leaves tile 5 on ``coef_out``. In each lane, a shift moves the incoming word into
+word 0 and every word ``i`` into word ``i + 1``, and word ``N - 1`` leaves the lane. The chain is
+``18 * N`` words long (1368 with ``S = 16``). The first word shifted in after a reset therefore ends
+in word ``N - 1`` of tile 5 lane 2 once the chain is full, and the last one in word 0 of tile 0
+lane 0. Software loads a full image by writing the words of tile 5 lane 2 from word ``N - 1`` down
+to word 0, then tile 5 lane 1 and lane 0, then tile 4, and so on to tile 0 lane 0.
+
+A COEF_DATA write shifts its low half first and then its high half. The read-back register takes
+the word that leaves the chain at each shift, the first into bits [15:0] and the second into bits
+[31:16]. After ``9 * N`` writes of one image, a second pass returns the first pass's words in the
+same pairs.
+
+``rst_n`` clears every table to zero. Zero tables give ``s = 0`` and ``g = 0``, so every code
+passes through unchanged.
+
+Rows and frames
+---------------
+
+A row ends at the beat that carries ``pix_in_eol``, at its 640th beat, or at the beat before a
+beat that carries ``pix_in_sof``, whichever comes first. A beat with ``pix_in_sof`` always starts a
+new frame with a row at index 0. A row of any length other than 640 sets STATUS.ROW_ERROR, which
+stays set until software clears it or ``rst_n`` is asserted. The output repeats ``pix_in_sof`` on
+the same beat, and ``pix_out_eol`` marks the last beat of every row, however the row ended.
+
+A row is a first row, with zero swing in every lane and no SRAM read, unless row history is valid.
+History becomes valid at the first beat of a frame (that row itself is a first row) and is lost
+when a row ends with a wrong length and when ``rst_n`` is asserted. So after a short or cut row,
+and after a core reset, every row is a first row until the next ``pix_in_sof``. When a frame cuts
+the previous row short, the cut row ends with ROW_ERROR, and the new frame's history is valid from
+its own first row on.
+
+Pipeline
+--------
+
+Every register of the tile and of the top's beat path is loaded only when the advance enable
+``adv`` is high, through a clock gate. The pipeline advances when the input skid buffer holds a beat
+that may enter the pipeline and the output skid buffer has room. After the last beat of a row it
+also advances without a new beat (drain) while it still holds beats, but only until the next row's
+first beat enters. So beat ``k + 1`` of a row is always exactly one stage behind beat ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - cycles
+   * - input skid buffer
+     - accepted beat, flags and index
+     - 1
+   * - sequencer
+     - beat, index, row flags, SRAM read address
+     - 1
+   * - distribution
+     - per-tile code and flags, SRAM capture in parallel
+     - 1
+   * - tile stage 0 to 9
+     - input register to output register
+     - 9
+   * - collection
+     - compensated codes of the six tiles
+     - 1
+   * - output skid buffer
+     - output beat
+     - 1
+   * - total, acceptance to ``pix_out_valid``
+     -
+     - 14
+
+When a row's beats are accepted on consecutive cycles and the output is ready, every beat appears
+on the output exactly 14 cycles after it was accepted, whatever gap came before the row. A gap
+inside a row holds the beats in flight, so the fixed latency holds only for rows delivered back to
+back. A row of 640 beats delivered back to back takes 640 cycles from its first accepted beat to
+its last.
+
+Inside the tile
+~~~~~~~~~~~~~~~
+
+The tile has no valid bits. Its stages are numbered from its input register (stage 0) to its
+output register (stage 9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - contents
+   * - 0
+     - ``c``, ``p`` and the flags, from the ``feed_*`` ports
+   * - 1
+     - swing ``d`` (0 in a first row)
+   * - 2
+     - segment bases and slopes, offsets
+   * - 3
+     - slope times offset for both swing tables and the gain table
+   * - 4
+     - ``V``, ``L``, ``g``; lane 2's ``L`` drives ``east_lat_out`` and lane 0's ``L`` drives ``west_lat_lead``
+   * - 5
+     - ``V + L_west``; lane 0's ``L`` again, on ``west_lat_out``
+   * - 6
+     - ``s``
+   * - 7 and 8
+     - ``s * g`` in two steps, rounding of ``e``
+   * - 9
+     - output code
+
+Lane 0's west term is added on the way into stage 5. For tiles 1 to 5 it arrives on
+``west_lat_in`` from the west neighbor's ``east_lat_out``, which holds the same beat. Tile 0's
+``west_lat_in`` comes from ``xtc_wrap_link``, a register loaded by ``adv`` from tile 5's
+``east_lat_out``, so it holds the previous beat's term. ``feed_west_edge`` replaces it with the edge
+value for the row's first beat.
+
+Lane 2's east term is added on the way into stage 6. For tiles 0 to 4 it arrives on
+``east_lat_in`` from the east neighbor's ``west_lat_out`` (stage 5, the same beat). Tile 5's
+``east_lat_in`` comes from tile 0's ``west_lat_lead`` (stage 4), which holds the next beat of the
+row, because that beat is exactly one stage behind. ``feed_east_edge`` replaces it with the edge
+value for the row's last beat. The top asserts ``feed_west_edge`` only to tile 0 and
+``feed_east_edge`` only to tile 5.
+
+Row memories
+------------
+
+SRAM ``t`` (RM_IHPSG13_1P_512x64_c2_bm_bist, behind ``xtc_row_sram``) keeps tile ``t``'s output
+codes of the previous row. Word ``j`` holds beats ``2j`` (bits [29:0]) and ``2j + 1`` (bits [59:30]),
+and bits [63:60] are written as zero. A row uses words 0 to 319.
+
+* Read: word ``j`` is read at the advance in which beat ``2j`` of a row with valid history enters
+  the sequencer stage. The data arrive 6.6 ns after the clock at the slow corner, so a register
+  bank right at the SRAM pins captures them at the next advance, and nothing else is on that
+  path. The SRAM output holds its value until the next read, which comes no earlier than that
+  advance.
+* Write: when beat ``2j + 1`` enters the collection stage, its codes and those of beat ``2j`` are
+  loaded into a one-word write buffer. A row that ends on an even index loads its last word with
+  the upper half zero. The buffer writes in the first cycle without a read, whether or not the
+  pipeline advances.
+
+Reads come at most every other cycle and loads of the buffer at most every other advance, so the
+buffer never has to hold two words, and no cycle has both a read and a write. An assertion in
+``xtc_row_sram`` checks the latter. ``A_DLY`` is tied high and the BIST inputs are tied off.
+Contents are not reset, and no first row reads them.
+
+Configuration
+-------------
+
+The AXI4-Lite slave runs on ``cfg_clk`` and holds CTRL.ENABLE, STATUS and the COEF_DATA path. The
+registers are listed in the interface description.
+
+CTRL.ENABLE resets to 0, and no beat is accepted until software sets it. A row in progress runs to
+its end when ENABLE is cleared, and no further row starts. STATUS.IDLE is set while the core domain
+is out of reset, ENABLE is clear, no row is in progress and every stage, both skid buffers and the
+write buffer are empty.
+
+A COEF_DATA write takes effect only while IDLE is set. The core domain then makes two shifts on
+consecutive cycles, low half first, and the write is answered with OKAY after both. Any other
+COEF_DATA write, and any during a core reset, is answered with SLVERR and changes nothing. Once the
+two shifts have started they finish, whatever the configuration domain does.
+
+Resets
+------
+
+``rst_n`` resets the core domain (``clk``) and ``cfg_rst_n`` the configuration domain
+(``cfg_clk``). Each is taken through ``xtc_reset_sync``, which asserts and releases the domain's
+reset synchronously, two clock edges after the port changes. Every flop of a domain takes that
+reset, so no flop that launches into the other domain changes inside the other domain's setup
+window, either when a reset is asserted or when it is released. The tiles take the top's
+synchronized core reset on their ``rst_n`` port and do not synchronize it again, so that all six
+leave reset in the same cycle as the top. In scan mode the port resets pass straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Empties the pipeline (beats in flight are lost), clears the tables, the read-back register,
+       STATUS.ROW_ERROR and row history, and drops ``pix_in_ready`` and ``pix_out_valid``. IDLE
+       reads 0 and COEF_DATA writes get SLVERR until the core is out of reset. A COEF_DATA write
+       that waits for its shifts when the reset comes is answered with SLVERR. CTRL keeps its
+       value, so the next accepted beat starts a row at index 0.
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - Clears CTRL.ENABLE and the AXI slave. A transaction in progress gets no response. The core
+       finishes the row in progress and then stops accepting beats. Shifts that have started
+       finish. Tables, history and ROW_ERROR are kept.
+
+The minimum lengths cover the two synchronizer stages, and they let each domain see the other's
+reset for at least one of its own cycles, which cancels a COEF_DATA request in flight. Both resets
+together reset everything. A port accepts nothing while the logic behind it is in reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - input port
+     - 8.695 ns (115 MHz)
+     - 50 ns
+   * - ``cfg_clk``
+     - input port, ``clk`` divided by 2 and synchronous
+     - 17.39 ns
+     - 50 ns
+
+The crossings between ``clk`` and ``cfg_clk`` are timed paths with no synchronizer. The
+configuration domain passes a COEF_DATA request to the core as a four-phase handshake of
+registered levels, and the core's status returns as registered levels. ``cfg_clk`` may reach its
+port up to 0.3 ns later or 0.1 ns earlier than ``clk`` reaches its own. The constraints apply that
+window as source latency on ``cfg_clk``, and the crossings close setup and hold with it.
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 20 MHz. Every flop
+is a scan flop. A tile has 8 chains, which the top concatenates through the six tiles into its
+core chains 0 to 7, adding its own ``clk`` flops. Chain 8 holds the ``cfg_clk`` flops, so no chain
+mixes clocks. Clock gates take ``scan_en`` on their test enable.
+
+Port budgets
+------------
+
+The top's port delays count from the mean clock arrival at the registers that the ports meet.
+Uncertainty is 3% of each period for setup and 50 ps for hold, and every cell and net has 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``pix_in_*``, ``pix_out_ready``
+     - ``clk``
+     - 3.5 ns
+     -
+   * - ``pix_out_*``, ``pix_in_ready``
+     - ``clk``
+     -
+     - 4.35 ns
+   * - ``axi_*``
+     - ``cfg_clk``
+     - 7.8 ns
+     - 7.8 ns
+   * - every port in ``shift``
+     - its clock
+     - 15 ns
+     - 15 ns
+
+Latency
+-------
+
+The latency from an accepted beat to its output is 14 cycles, within the limit of 16. The tile
+takes 9 of them, and the lane's multiplies may not take more stages, because the timing
+controller delays its syncs by a fixed count.
