@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete
+cases through it. Each row gives the failing case, its severity, the fix now in the specification
+(or the reason for none) and the test or run that covers it. Rows DR10 to DR13 come from a second
+reading of the plan. The status column says what has run so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - Row r+1's first beat follows row r's last, then the input pauses. Draining advanced anyway,
+       so a bubble sat between beats 0 and 1, the lateral exchange used stale terms, and with one
+       idle cycle between rows a read and a write met on one single-port SRAM.
+     - high
+     - Drain advances stop once the next row's first beat enters. SRAM writes go through a
+       one-word buffer that writes in the first cycle without a read.
+     - Bench run ``test=gaps``: gaps of 1 to 14 cycles between rows and a gap after a row's first
+       beat while the previous row drains, bit-exact. Assertion in ``xtc_row_sram``.
+     - see runs/
+   * - DR2
+     - A row ends early with an odd beat count. Its last word was never written, and the next row
+       read a stale word.
+     - high
+     - Rows end at ``pix_in_eol``, after 640 beats, or before a ``pix_in_sof``. A row that ends on
+       an even index writes its last word with the upper half zero. A wrong length sets ROW_ERROR
+       and makes the following rows first rows until the next ``pix_in_sof``.
+     - Bench run ``test=rows``: short rows of odd and even length, a long row, a ``pix_in_sof``
+       in mid-row, bit-exact, with ROW_ERROR read back.
+     - see runs/
+   * - DR3
+     - ENABLE is cleared at row 100. IDLE rose in the blanking, so a COEF_DATA write was accepted
+       and the next rows ran on a shifted image. During ``rst_n`` alone IDLE also read 1.
+     - high
+     - ENABLE clear stops acceptance at the end of the row in progress. IDLE needs the core out of
+       reset, ENABLE clear, no row in progress and an empty pipeline. Every other COEF_DATA write
+       gets SLVERR and changes nothing.
+     - Bench run ``test=axi``: COEF_DATA writes with ENABLE set, in blanking with ENABLE set and
+       during ``rst_n`` alone, checking SLVERR, the read-back and the output afterwards.
+     - see runs/
+   * - DR4
+     - ``cfg_rst_n`` pulsed during a load set ENABLE back to 1 over a half-loaded image, and its
+       asynchronous assertion could cut a write's two shifts to one.
+     - medium
+     - ENABLE resets to 0. Every flop takes its domain's reset synchronously (DR11). A started
+       pair of shifts finishes in the core domain.
+     - Bench run ``test=resets``: ``cfg_rst_n`` in each ``clk`` cycle of a COEF_DATA transfer and
+       in mid-load. The crossings check of sign-off.
+     - see runs/
+   * - DR5
+     - ``rst_n`` alone at beat 300, stream resumed at beat 305. The count restarted in mid-row and
+       the next row read misplaced, never-written SRAM words.
+     - medium
+     - After ``rst_n`` every row is a first row until the next ``pix_in_sof``.
+     - Bench run ``test=resets``: ``rst_n`` at its minimum length in mid-row, alone and with
+       ``cfg_rst_n``, then a resumed stream, bit-exact. The four-state Icarus run.
+     - see runs/
+   * - DR6
+     - The clock budget gave the top 1.9 ns to the tile pins and nothing for the top's own
+       registers and SRAM clocks. Unpadded, they arrive 2.7 ns before the tile flops and every path
+       between the top and a tile fails hold at the fast corner.
+     - high
+     - Tile skew 0.4 ns and 0.2 ns between tile pins. The top's registers and the ``cfg_clk`` tree
+       are built to the tile-pin arrival plus the tile's mean insertion, within 0.2 ns, behind a
+       delay trunk. SRAM clocks may be up to 0.5 ns early.
+     - The clock script on the routed top, insertion and skew through the hierarchy against 4.6 and
+       0.8 ns. Flat hold timing at the fast corner.
+     - not built yet
+   * - DR7
+     - A factor of 1.2 from synthesis to final area gave a tile at 65 to 69% utilization.
+     - medium
+     - A factor of 1.4 on a plain synthesis, 1.2 on one mapped to scan flops.
+     - The floorplan check on the placed and the final tile, against 58%.
+     - see runs/
+   * - DR8
+     - The tile's vertical Metal5 straps ran parallel to the top's TopMetal1, so the top could not
+       join them.
+     - medium
+     - The tile's grid is Metal1 rails, sparse vertical Metal4 straps and horizontal Metal5
+       straps, which are its supply pins. The top's vertical TopMetal1 crosses them.
+     - Sign-off grid and ir at both levels, with every tile supply pin reached at the top.
+     - not built yet
+   * - DR9
+     - The SRAM's input hold is 0.6 to 1.2 ns at the slow corner, so write data and address from
+       registers beside the pins fail hold at the slow corner as well.
+     - medium
+     - SRAM clocks up to 0.5 ns early, and about two delay cells a SRAM input in the band.
+     - Sign-off hold at the slow and fast corners on the top, with the SRAM pins' worst paths in
+       the run record.
+     - not built yet
+   * - DR10
+     - The output registers are clocked about 4.4 ns after the edge at port ``clk``, after
+       ``pix_out_*`` is due if the 4.35 ns output delay counts from that port edge.
+     - low
+     - None needed in the design. Port delays count from the mean clock arrival at the port
+       registers, as the specification states, and the integration notes give the insertion delay
+       that the chip's tree must allow for at the macro's clock pin.
+     - Sign-off slack on the output ports with budgets from the mean arrival.
+     - wrong as stated; clarified
+   * - DR11
+     - ``cfg_rst_n`` falls just before a ``cfg_clk`` edge during a COEF_DATA write. Flops cleared
+       asynchronously feed the flops that launch into the core, which can capture a mix of old and
+       cleared bits and hand the core a wrong word.
+     - high
+     - ``xtc_reset_sync`` asserts and releases each domain's reset synchronously, and every flop of
+       the domain takes it, so static timing covers both edges as recovery and removal. The minimum
+       reset lengths include the synchronizer stages.
+     - Bench run ``test=resets`` (``cfg_rst_n`` in each cycle of a transfer). Sign-off recovery and
+       removal slack and crossings.
+     - fixed in the specification
+   * - DR12
+     - The crossings were timed with ``cfg_clk`` and ``clk`` aligned at the ports, although an
+       integrator's divider delivers ``cfg_clk`` late. A status bit could then be captured a cycle
+       early.
+     - medium
+     - The specification allows ``cfg_clk`` from 0.1 ns early to 0.3 ns late against ``clk``. The
+       constraints apply that window as source latency, and the crossings close with it.
+     - Sign-off setup and hold on the ``clk``/``cfg_clk`` crossings in both modes.
+     - fixed in the specification
+   * - DR13
+     - The link is lost after beat 299 without ``pix_in_eol`` and restarts with ``pix_in_sof``.
+       The new frame's beats continued the old row, and every later row of the frame lost its
+       history.
+     - medium
+     - A beat with ``pix_in_sof`` always starts a new row at index 0. The beat before it ends the cut
+       row as its east edge, ROW_ERROR is set, and the new frame's history is valid.
+     - Bench run ``test=rows`` with a ``pix_in_sof`` in mid-row, bit-exact.
+     - fixed in the specification
