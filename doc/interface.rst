@@ -156,7 +156,7 @@ nothing. A write whose ``axi_wstrb`` is not 4'b1111 is answered with SLVERR and 
      - ID
      - RO
      - 0x5854_01SS
-     - [31:16] 0x5854, [15:8] revision 0x01, [7:0] SEGMENTS (0x10). A write is ignored and answered
+     - [31:16] 0x5854, [15:8] revision 0x01, [7:0] SEGMENTS (0x08). A write is ignored and answered
        with OKAY.
    * - 0x004
      - CTRL

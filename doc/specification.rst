@@ -85,7 +85,7 @@ The gain table covers ``c`` from 0 to 1023. With ``wg = 10 - log2(S)``, the segm
 
    PWL_g(T, c) = clamp( T.base[c >> wg] + ((T.slope[c >> wg] * og + 2) >>> 2), 0, 4095 )
 
-With ``S = 16``, ``w = 7`` and ``wg = 6``. The sum ``s`` lies within three 16-bit terms, so it fits
+The design uses ``S = 8`` (see `Size`_), so ``w = 8`` and ``wg = 7``. The sum ``s`` lies within three 16-bit terms, so it fits
 18 bits, and ``|s * g / 1024|`` stays below ``2^19``, so ``e`` fits 20 bits without saturation.
 
 Lateral neighbors and panel edges
@@ -105,8 +105,8 @@ copy of the tile named here.
 Coefficient tables and chain order
 ----------------------------------
 
-A lane holds ``76 * S`` table bits (1216 with ``S = 16``), grouped as ``N = 4.75 * S`` words of
-16 bits (76 words). Word ``i`` holds image bits ``[16i + 15 : 16i]``, and the fields lie in the
+A lane holds ``76 * S`` table bits (608 with ``S = 8``), grouped as ``N = 4.75 * S`` words of
+16 bits (38 words). Word ``i`` holds image bits ``[16i + 15 : 16i]``, and the fields lie in the
 lane's image as follows.
 
 .. list-table::
@@ -137,7 +137,7 @@ lane's image as follows.
 The tables form one 16-bit shift chain. It enters tile 0 on ``coef_in``, passes lanes 0, 1 and 2
 of each tile, and leaves tile 5 on ``coef_out``. In each lane, a shift moves the incoming word into
 word 0 and every word ``i`` into word ``i + 1``, and word ``N - 1`` leaves the lane. The chain is
-``18 * N`` words long (1368 with ``S = 16``). The first word shifted in after a reset therefore ends
+``18 * N`` words long (684 with ``S = 8``). The first word shifted in after a reset therefore ends
 in word ``N - 1`` of tile 5 lane 2 once the chain is full, and the last one in word 0 of tile 0
 lane 0. Software loads a full image by writing the words of tile 5 lane 2 from word ``N - 1`` down
 to word 0, then tile 5 lane 1 and lane 0, then tile 4, and so on to tile 0 lane 0.
@@ -169,8 +169,9 @@ its own first row on.
 Pipeline
 --------
 
-Every register of the tile and of the top's beat path is loaded only when the advance enable
-``adv`` is high, through a clock gate. The pipeline advances when the input skid buffer holds a beat
+Every pipeline register of the tile and of the top's beat path is loaded only when the advance
+enable ``adv`` is high, through a clock gate. The table registers shift only when ``coef_shift``
+is high, through their own gates. The pipeline advances when the input skid buffer holds a beat
 that may enter the pipeline and the output skid buffer has room. After the last beat of a row it
 also advances without a new beat (drain) while it still holds beats, but only until the next row's
 first beat enters. So beat ``k + 1`` of a row is always exactly one stage behind beat ``k``.
@@ -383,6 +384,35 @@ Uncertainty is 3% of each period for setup and 50 ps for hold, and every cell an
      - its clock
      - 15 ns
      - 15 ns
+
+Size
+----
+
+``SEGMENTS`` sets the size, since a tile holds ``228 * S`` table bits and the table reads grow with
+it. A plain synthesis of the tile at the slow corner gave the following counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SEGMENTS
+     - cells
+     - flops
+     - area (um2)
+   * - 8
+     - 13,375
+     - 3,255
+     - 279,658
+   * - 16
+     - 15,494
+     - 5,067
+     - 386,094
+   * - 32
+     - 21,877
+     - 8,703
+     - 609,031
+
+The tile is planned at about 14,000 cells, and scan, the clock tree and repairs add to the plain
+count, so ``S = 8`` comes nearest. The throughput does not depend on ``S``.
 
 Latency
 -------

@@ -2,7 +2,7 @@
 package xtc_pkg;
 
   // table size, a power of two from 8 to 32
-  localparam int SEGMENTS = 16;
+  localparam int SEGMENTS = 8;
   localparam int SEG_BITS = $clog2(SEGMENTS);
 
   // swing and gain table addressing
