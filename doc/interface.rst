@@ -213,6 +213,9 @@ when ``axi_arvalid`` is high.
    * - CTRL write that clears ENABLE during a row
      - OKAY. The row runs to its end, then ``pix_in_ready`` falls and IDLE rises once the pipeline
        is empty.
+   * - CTRL write that clears ENABLE between rows
+     - OKAY. A beat offered in the first cycle after the core sees ENABLE fall can still be
+       accepted. It starts a row that runs to its end. Wait for IDLE before loading tables.
    * - CTRL write that sets ENABLE
      - OKAY. Beats are accepted from then on, the first as index 0 of a row.
    * - STATUS write
@@ -228,8 +231,10 @@ cycles.
 Tile ports
 ----------
 
-``xtc_tile`` has ``clk`` only. Every input is driven by a register in the top or in a neighboring
-tile, and every output is driven straight from a register of the tile.
+``xtc_tile`` has ``clk`` only. Every output is driven straight from a register of the tile. Every
+input is driven by a register in the top or in a neighboring tile, except ``adv``, which the top
+decodes from its registers in the same cycle, and ``feed_prev``, which passes a 2:1 multiplexer
+that picks the half of the SRAM capture bank for the beat's parity.
 
 .. list-table::
    :header-rows: 1

@@ -282,7 +282,10 @@ The AXI4-Lite slave runs on ``cfg_clk`` and holds CTRL.ENABLE, STATUS and the CO
 registers are listed in the interface description.
 
 CTRL.ENABLE resets to 0, and no beat is accepted until software sets it. A row in progress runs to
-its end when ENABLE is cleared, and no further row starts. STATUS.IDLE is set while the core domain
+its end when ENABLE is cleared, and no further row starts. Because ``pix_in_ready`` comes from a
+register, the core can still accept one beat in the cycle after it sees ENABLE fall. Such a beat
+starts a row, which runs to its end like any other, so software that clears ENABLE waits for IDLE.
+The row index, history, the edge flags and ROW_ERROR are decided as each beat is accepted. STATUS.IDLE is set while the core domain
 is out of reset, ENABLE is clear, no row is in progress and every stage, both skid buffers and the
 write buffer are empty.
 
