@@ -1,0 +1,3 @@
+# Pollux-XTC build
+
+include flow/common.mk

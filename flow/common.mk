@@ -1,0 +1,171 @@
+# Block flow driver
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+NUM_CORES ?= 4
+PYTHON ?= python3
+
+BLOCKS := xtc_tile xtc_top
+STAGES := synth floorplan place cts route final
+BLOCK_TARGETS := $(STAGES) abstract ci check image clean
+
+ifeq ($(BLOCK),)
+
+# Block targets, for example xtc_tile-place
+define block_target
+.PHONY: $(1)-$(2)
+$(1)-$(2):
+	+@$$(MAKE) --no-print-directory -f $(ROOT)/flow/common.mk BLOCK=$(1) $(2)
+endef
+$(foreach block,$(BLOCKS),$(foreach target,$(BLOCK_TARGETS),$(eval $(call block_target,$(block),$(target)))))
+
+# Every level through placement, the tile's views ahead of the top
+.PHONY: place
+place:
+	+$(MAKE) --no-print-directory xtc_tile-place
+	+$(MAKE) --no-print-directory xtc_tile-abstract
+	+$(MAKE) --no-print-directory xtc_top-place
+
+# Floorplan check cases that must fail
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	+@$(MAKE) --no-print-directory -f $(ROOT)/flow/common.mk BLOCK=xtc_tile check-cases
+
+else
+
+BLOCK_DIR := $(ROOT)/flow/$(BLOCK)
+export WORK_HOME := $(ROOT)/build/$(BLOCK)
+STAMP_DIR := $(WORK_HOME)/stamps
+
+# Settings of the block, as the config file leaves them
+# A recursive make inherits them from the environment, so origin tells them apart
+defined_here = $(foreach name,$(.VARIABLES),$(if $(filter file override,$(origin $(name))),$(name)))
+variables_before := $(defined_here)
+include $(BLOCK_DIR)/config.mk
+CONFIG_VARS := $(sort $(filter-out $(variables_before) variables_before,$(defined_here)))
+
+PLATFORM_NAME := $(PLATFORM)
+RESULTS := $(WORK_HOME)/results/$(PLATFORM_NAME)/$(DESIGN_NAME)/base
+LOGS := $(WORK_HOME)/logs/$(PLATFORM_NAME)/$(DESIGN_NAME)/base
+VIEWS := $(WORK_HOME)/views
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BLOCK_DIR)/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
+# Stamp each stage from the content of its inputs
+define newline
+
+
+endef
+ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_AFTER := $(word $(firstword $(subst _, ,$(ABSTRACT_SOURCE))),synth floorplan place cts route final)
+$(shell mkdir -p $(STAMP_DIR))
+$(file >$(STAMP_DIR)/settings,$(foreach name,$(CONFIG_VARS),$(name)=$($(name))$(newline)))
+STAMPS := $(shell $(PYTHON) $(ROOT)/flow/stamp.py --root $(ROOT) --settings $(STAMP_DIR)/settings \
+	--abstract-after $(ABSTRACT_AFTER) --extra abstract=$(BLOCK_DIR)/abstract.tcl $(STAGES) abstract)
+ifeq ($(words $(STAMPS)),0)
+$(error flow/stamp.py gave no stage stamps for $(BLOCK))
+endif
+$(foreach pair,$(STAMPS),$(eval STAMP_$(pair)))
+stamp = $(STAMP_DIR)/$(1).$(STAMP_$(1))
+
+# ORFS targets of each stage
+CLEAN_synth := clean_synth
+CLEAN_floorplan := clean_floorplan
+CLEAN_place := clean_place
+CLEAN_cts := clean_cts
+CLEAN_route := clean_route
+CLEAN_final := clean_finish
+RUN_synth := synth
+RUN_floorplan := do-floorplan
+RUN_place := do-place
+RUN_cts := do-cts
+RUN_route := do-route
+RUN_final := do-finish
+
+# A stage reruns, with every later one, once its stamp is missing
+define stage_rule
+.PHONY: $(1)
+$(1): $(call stamp,$(1))
+$(call stamp,$(1)): | $(if $(2),$(call stamp,$(2)))
+	@echo "[flow] $(BLOCK) $(1): inputs changed, rebuilding from this stage"
+	rm -f $(foreach later,$(1) $(3),$(STAMP_DIR)/$(later).*)
+	$$(ORFS) $(foreach later,$(1) $(3),$(CLEAN_$(later)))
+	$$(ORFS) $(RUN_$(1))
+	touch $$@
+	@echo "[flow] $(BLOCK) $(1): done"
+endef
+$(eval $(call stage_rule,synth,,floorplan place cts route final))
+$(eval $(call stage_rule,floorplan,synth,place cts route final))
+$(eval $(call stage_rule,place,floorplan,cts route final))
+$(eval $(call stage_rule,cts,place,route final))
+$(eval $(call stage_rule,route,cts,final))
+$(eval $(call stage_rule,final,route,))
+
+# Timing views, one openroad session a corner
+.PHONY: abstract
+abstract: $(call stamp,abstract)
+$(call stamp,abstract): | $(call stamp,$(ABSTRACT_AFTER))
+	@test -f $(BLOCK_DIR)/abstract.tcl || { echo "[flow] $(BLOCK) has no abstract.tcl"; exit 1; }
+	rm -f $(STAMP_DIR)/abstract.* $(VIEWS)/*
+	mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) \
+	  $(ORFS) run RUN_SCRIPT=$(BLOCK_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner; \
+	done
+	touch $@
+	@echo "[flow] $(BLOCK) abstract: views in $(VIEWS)"
+
+# Placed-design checks for CI, once for every mode's constraints
+MODE_SDCS := $(sort $(wildcard $(ROOT)/constraints/$(BLOCK).*.sdc))
+.PHONY: ci
+ci: place
+	for sdc in $(MODE_SDCS); do \
+	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_placed.tcl \
+	    RUN_LOG_NAME_STEM=ci_$$(basename $$sdc .sdc); \
+	done
+	+$(MAKE) --no-print-directory -f $(ROOT)/flow/common.mk BLOCK=$(BLOCK) check
+
+# Floorplan and scan targets on the placed design
+.PHONY: check
+check: place
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_RULES=$(BLOCK_DIR)/checks.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Each case damages the loaded copy of the placed design and must make the check fail
+.PHONY: check-cases
+check-cases: place
+	@for case in $(ROOT)/tests/cases/check_floorplan_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  expected=$$(sed -n 's/^# expect: *//p' $$case); \
+	  echo "[case] $$name, expecting FAIL $$expected"; \
+	  status=0; \
+	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_RULES=$(BLOCK_DIR)/checks.tcl CHECK_DAMAGE=$$case \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$$name \
+	    >/dev/null 2>&1 || status=$$?; \
+	  grep "^FAIL" $(LOGS)/$$name.log || true; \
+	  if [ $$status -eq 0 ]; then echo "[case] $$name: the check passed a damaged design"; exit 1; fi; \
+	  if ! grep -q "^FAIL $$expected:" $(LOGS)/$$name.log; then \
+	    echo "[case] $$name: no FAIL $$expected line"; exit 1; fi; \
+	  echo "[case] $$name: failed as expected"; \
+	done
+
+# Picture of the placed block for runs/
+.PHONY: image
+image: place
+	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_DEF=$(RESULTS)/3_place.def \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/write_def.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) IMAGE_DEF=$(RESULTS)/3_place.def \
+	  IMAGE_PNG=$(ROOT)/runs/$(BLOCK)_place.png klayout -zz -r $(ROOT)/scripts/layout_image.py
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK_HOME)
+
+endif

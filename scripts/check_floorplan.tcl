@@ -1,0 +1,431 @@
+# Floorplan and scan check
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+set rules {}
+source $::env(CHECK_RULES)
+
+# Damage the loaded copy for a test case
+if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
+  puts "Case: [file tail $::env(CHECK_DAMAGE)] changes the loaded design"
+  source $::env(CHECK_DAMAGE)
+}
+
+set failures 0
+proc report {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global micron
+  return [format %.2f [expr {$value / double($micron)}]]
+}
+
+# Bus patterns such as coef_in[*] match literally but for the star
+proc port_match {pattern name} {
+  return [string match [string map {[ \\[ ] \\]} $pattern] $name]
+}
+
+proc pin_box {bterm} {
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    return {}
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Outline
+set width [expr {[$die dx]}]
+set height [expr {[$die dy]}]
+if {[dict get $rules square]} {
+  report outline [expr {$width == $height}] "die [um $width] x [um $height] um"
+}
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+set least [tcl::mathfunc::min {*}$margins]
+report "core margin" [expr {[um $least] >= [dict get $rules core_margin_um]}] \
+  "least margin [um $least] um, at least [dict get $rules core_margin_um] um"
+
+# Utilization: every cell but fill, over the core
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+report utilization [expr {$utilization <= [dict get $rules utilization_max_pct]}] \
+  "[format %.1f $utilization]% of [format %.0f [expr {$core_area / $micron / $micron}]] um2, at most [dict get $rules utilization_max_pct]%"
+
+# Keep-outs: cells inside the core and clear of every macro's halo
+set halo [expr {round([dict get $rules macro_halo_um] * $micron)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set outside 0
+set crowding 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      incr crowding
+    }
+  }
+}
+report "keep-out core" [expr {$outside == 0}] "$outside cells outside the core"
+report "keep-out halo" [expr {$crowding == 0}] \
+  "$crowding cells within [dict get $rules macro_halo_um] um of [llength $macros] macros"
+
+# Macro orientation
+set turned 0
+foreach macro $macros {
+  set allowed {}
+  foreach {pattern orientations} [dict get $rules macro_orientations] {
+    if {[string match $pattern [[$macro getMaster] getName]]} {
+      set allowed $orientations
+    }
+  }
+  if {[$macro getOrient] ni $allowed} {
+    puts "  [$macro getName] is [$macro getOrient], allowed: $allowed"
+    incr turned
+  }
+}
+report "macro orientation" [expr {$turned == 0}] "$turned of [llength $macros] macros turned"
+
+# Pin sides and layers
+set misplaced 0
+set unmatched 0
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  set name [$bterm getName]
+  set box [pin_box $bterm]
+  if {![llength $box]} {
+    puts "  $name has no pin"
+    incr misplaced
+    continue
+  }
+  lassign $box x0 y0 x1 y1 layer
+  set side ""
+  if {$y1 == [$die yMax]} {
+    set side north
+  } elseif {$y0 == [$die yMin]} {
+    set side south
+  } elseif {$x0 == [$die xMin]} {
+    set side west
+  } elseif {$x1 == [$die xMax]} {
+    set side east
+  }
+  set found 0
+  foreach {patterns wanted layers} [dict get $rules pins] {
+    foreach pattern $patterns {
+      if {[port_match $pattern $name]} {
+        set found 1
+        if {$side ne $wanted || $layer ni $layers} {
+          puts "  $name is on the [expr {$side eq {} ? {inside} : $side}] edge in $layer, expected $wanted in $layers"
+          incr misplaced
+        }
+      }
+    }
+  }
+  if {!$found} {
+    puts "  $name has no rule"
+    incr unmatched
+  }
+}
+report "pin sides" [expr {$misplaced == 0}] "$misplaced of $signal_pins pins off their edge or layer"
+report "pin rules" [expr {$unmatched == 0}] "$unmatched pins without a rule"
+
+# West and east partners at the same height
+set apart 0
+set pairs 0
+foreach pair [dict get $rules pairs] {
+  lassign $pair west_bus east_bus
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^${west_bus}\\\[(\[0-9\]+)\\\]$" [$bterm getName] -> bit]} {
+      continue
+    }
+    set partner [$block findBTerm "${east_bus}\[$bit\]"]
+    incr pairs
+    if {$partner eq "NULL"} {
+      puts "  ${west_bus}\[$bit\] has no partner"
+      incr apart
+      continue
+    }
+    lassign [pin_box $bterm] x0 west_low x1 west_high
+    lassign [pin_box $partner] x0 east_low x1 east_high
+    if {$west_low != $east_low || $west_high != $east_high} {
+      puts "  ${west_bus}\[$bit\] at y [um $west_low], ${east_bus}\[$bit\] at y [um $east_low]"
+      incr apart
+    }
+  }
+}
+report "pin pairs" [expr {$apart == 0 && $pairs > 0}] "$apart of $pairs west and east pairs at different heights"
+
+# Routing layers: the flow's setting, and every signal pin at or below it
+set top_layer [dict get $rules max_routing_layer]
+report "routing setting" [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] \
+  "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), target $top_layer"
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $bterm]
+  if {[llength $box] && [[$tech findLayer [lindex $box 4]] getRoutingLevel] > $top_level} {
+    incr high
+  }
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        incr high_wires
+        break
+      }
+    }
+  }
+}
+report "routing layers" [expr {$high == 0 && $high_wires == 0}] \
+  "$high signal pins and $high_wires signal nets above $top_layer"
+
+# Supply pins on the grid's pin layer
+set supply_layer [dict get $rules supply_pin_layer]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set on_layer 0
+  set elsewhere 0
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $supply_layer} {
+          incr on_layer
+        } else {
+          incr elsewhere
+        }
+      }
+    }
+  }
+  report "supply pins [$net getName]" [expr {$on_layer > 0 && $elsewhere == 0}] \
+    "$on_layer pin shapes on $supply_layer, $elsewhere elsewhere"
+}
+
+# Every flop a scan flop
+set scan_masters [dict get $rules scan_flops]
+set flops {}
+set plain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master getName] in [dict get $rules not_flops]} {
+    continue
+  }
+  set scan 0
+  foreach pattern $scan_masters {
+    if {[string match $pattern [$master getName]]} {
+      set scan 1
+    }
+  }
+  if {$scan} {
+    dict set flops [$inst getName] none
+  } else {
+    puts "  [$inst getName] is a [$master getName]"
+    incr plain
+  }
+}
+report "scan flops" [expr {$plain == 0 && [dict size $flops] > 0}] \
+  "[dict size $flops] scan flops, $plain flops without scan"
+
+# Loads of a net, seen through buffers
+proc loads_through_buffers {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+          [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Clock port that reaches a flop, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set step 0} {$step < 100} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return [$driver getName]
+    }
+    set iterm $next
+  }
+  return none
+}
+
+# Chains from scan_in[i] to scan_out[i], through SCD and Q, and through any hardened block
+# that takes the chain on its own scan_in[k] and returns it on scan_out[k]
+set lengths {}
+set crossings {}
+set broken 0
+for {set chain 0} {$chain < [dict get $rules chains]} {incr chain} {
+  set start [$block findBTerm "scan_in\[$chain\]"]
+  set finish [$block findBTerm "scan_out\[$chain\]"]
+  if {$start eq "NULL" || $finish eq "NULL"} {
+    puts "  chain $chain has no scan_in or scan_out port"
+    incr broken
+    continue
+  }
+  set net [$start getNet]
+  set length 0
+  set blocks 0
+  set roots {}
+  set ended 0
+  while {$length + $blocks <= [dict size $flops] + [llength $macros]} {
+    set next {}
+    set reached_end 0
+    foreach load [loads_through_buffers $net] {
+      if {$load eq $finish} {
+        set reached_end 1
+      } elseif {[string match *ITerm* $load]} {
+        set pin [[$load getMTerm] getName]
+        if {$pin eq "SCD" || ([[[$load getInst] getMaster] isBlock] && [string match {scan_in\[*\]} $pin])} {
+          lappend next $load
+        }
+      }
+    }
+    if {$reached_end && ![llength $next]} {
+      set ended 1
+      break
+    }
+    if {[llength $next] != 1} {
+      puts "  chain $chain forks or stops after $length flops ([llength $next] scan inputs next)"
+      break
+    }
+    set load [lindex $next 0]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set exit [$inst findITerm [string map {scan_in scan_out} [[$load getMTerm] getName]]]
+      if {$exit eq "NULL" || [$exit getNet] eq "NULL"} {
+        puts "  chain $chain enters [$inst getName] and does not leave it"
+        break
+      }
+      incr blocks
+      set net [$exit getNet]
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $flops $name] || [dict get $flops $name] ne "none"} {
+      puts "  chain $chain reaches $name twice or outside the scan flops"
+      break
+    }
+    dict set flops $name $chain
+    dict set roots [clock_root [$inst findITerm CLK]] 1
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {!$ended} {
+    incr broken
+  } elseif {[dict size $roots] > 1} {
+    puts "  chain $chain mixes clocks: [dict keys $roots]"
+    incr broken
+  }
+  lappend lengths $length
+  lappend crossings $blocks
+}
+set orphans 0
+dict for {name chain} $flops {
+  if {$chain eq "none"} {
+    incr orphans
+  }
+}
+report "scan chains" [expr {$broken == 0}] \
+  "[llength $lengths] chains traced, own flops $lengths, blocks crossed $crossings"
+report "scan coverage" [expr {$orphans == 0}] "$orphans scan flops on no chain"
+if {[llength $lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  report "scan balance" [expr {$spread <= [dict get $rules chain_spread]}] \
+    "lengths differ by $spread, at most [dict get $rules chain_spread]"
+}
+
+if {$failures} {
+  puts "Floorplan check: $failures failed"
+  exit 1
+}
+puts "Floorplan check: all passed"

@@ -1,0 +1,26 @@
+# Layout picture of a block from its DEF
+
+import os
+
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+pixels = int(os.environ.get("IMAGE_PIXELS", "800"))
+
+# Read the DEF against the kit's LEF
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = [
+    os.path.join(platform, "lef", "sg13g2_tech.lef"),
+    os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
+]
+options.lefdef_config.macro_resolution_mode = 1
+
+# Draw every level with the kit's layer colors
+view = pya.LayoutView()
+view.load_layout(os.environ["IMAGE_DEF"], options, True)
+view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
+view.set_config("text-visible", "false")
+view.max_hier()
+view.zoom_fit()
+view.save_image(os.environ["IMAGE_PNG"], pixels, pixels)
+print("Image:", os.environ["IMAGE_PNG"])

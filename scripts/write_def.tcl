@@ -1,0 +1,3 @@
+# DEF of a database, for pictures
+read_db $::env(IMAGE_ODB)
+write_def $::env(IMAGE_DEF)
