@@ -388,6 +388,60 @@ Uncertainty is 3% of each period for setup and 50 ps for hold, and every cell an
      - 15 ns
      - 15 ns
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's budgets are shared out of one period less the setup uncertainty, 8.434 ns, between the
+tile and whatever drives or receives the port. Every output is driven straight from a register,
+and every input goes straight to a register except the ones noted. The delays count from the mean
+clock arrival, minimum delays are 0, and in ``shift`` every port has 15 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - ports
+     - input (ns)
+     - output (ns)
+     - reason
+   * - ``feed_*``, ``comp_code``
+     - 4.0
+     - 4.0
+     - registers in the top's band about 200 um away, split evenly
+   * - ``west_lat_in``, ``east_lat_out``
+     - 2.6
+     - 6.034
+     - abutment pair; the tile keeps 5.8 ns for the edge multiplexer and the 17-bit add
+   * - ``east_lat_in``, ``west_lat_out``
+     - 4.3
+     - 4.334
+     - abutment pair; tile 5's ``east_lat_in`` crosses the array from tile 0, so it takes the
+       latest arrival
+   * - ``west_lat_lead``
+     - 
+     - 7.434
+     - register beside the west pins (1.0 ns), leaving 3.3 ns for the trip across the top
+   * - ``coef_in``, ``coef_out``
+     - 3.0
+     - 5.634
+     - chain pair
+   * - ``scan_in``, ``scan_out``
+     - 3.0
+     - 5.634
+     - chain pair
+   * - ``adv``
+     - 5.5
+     - 
+     - decoded in the top in the same cycle, drives the enables of the tile's clock gates
+   * - ``coef_shift``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - 4.5
+     - 
+     - registered in the top, large fanout inside the tile
+
+The output and input delays of an abutment pair add up to the period less the uncertainty plus
+0.2 ns, the skew allowed between tile clock pins, so that two tiles that each meet their own
+budgets also meet the path between them.
+
 Size
 ----
 
