@@ -1,0 +1,38 @@
+# Top floorplan and scan targets
+
+# Outline and fill
+# The top is a rectangle with the receiver's notch blocked, so it is not square. The six tiles
+# and SRAMs take 54% of the core and the top's own cells about 2%. A bound of 60% holds the top's
+# cells to twice their first placement, beyond which the band needs rework.
+dict set rules square 0
+dict set rules core_margin_um 10.0
+dict set rules utilization_max_pct 60.0
+
+# Layers
+dict set rules max_routing_layer Metal5
+dict set rules supply_pin_layer TopMetal2
+
+# Pin sides and layers, each port exactly once
+dict set rules pins {
+  {pix_in_* scan_in[*]} west {Metal3}
+  {pix_out_* scan_out[*]} east {Metal3}
+  {axi_* cfg_clk cfg_rst_n} north {Metal4}
+  {clk rst_n scan_en scan_mode} north {Metal4}
+}
+
+# A pixel bit and a chain enter and leave at the same height
+dict set rules pairs {
+  {pix_in_data pix_out_data}
+  {scan_in scan_out}
+}
+
+# Tiles and SRAMs unrotated, with the rows cut 10 um around them
+dict set rules macro_orientations {xtc_tile R0 RM_IHPSG13_1P_512x64_c2_bm_bist R0}
+dict set rules macro_halo_um 10.0
+
+# Scan: every flop a scan flop, macros aside; chains 0 to 7 on clk through the tiles, chain 8
+# on cfg_clk
+dict set rules scan_flops {sg13g2_sdf*}
+dict set rules not_flops {sg13g2_slgcp_1 xtc_tile RM_IHPSG13_1P_512x64_c2_bm_bist}
+dict set rules chains 9
+dict set rules chain_spread 1
