@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 BLOCKS := xtc_tile xtc_top
 STAGES := synth floorplan place cts route final
-BLOCK_TARGETS := $(STAGES) abstract ci check image clean
+BLOCK_TARGETS := $(STAGES) abstract ci check image clean clock
 
 ifeq ($(BLOCK),)
 
@@ -34,6 +34,11 @@ place:
 .PHONY: test-check-floorplan
 test-check-floorplan:
 	+@$(MAKE) --no-print-directory -f $(ROOT)/flow/common.mk BLOCK=xtc_tile check-cases
+
+# The top's cases, on a placed top
+.PHONY: test-check-floorplan-top
+test-check-floorplan-top:
+	+@$(MAKE) --no-print-directory -f $(ROOT)/flow/common.mk BLOCK=xtc_top check-cases
 
 else
 
@@ -121,6 +126,21 @@ $(call stamp,abstract): | $(call stamp,$(ABSTRACT_AFTER))
 	touch $@
 	@echo "[flow] $(BLOCK) abstract: views in $(VIEWS)"
 
+# Clock insertion delay and skew, one openroad session a corner
+CLOCK_SOURCE ?= 4_cts
+CLOCK_AFTER := $(word $(firstword $(subst _, ,$(CLOCK_SOURCE))),$(STAGES))
+.PHONY: clock
+clock: | $(call stamp,$(CLOCK_AFTER))
+	@test -f $(BLOCK_DIR)/clock_targets.tcl || { echo "[flow] $(BLOCK) has no clock_targets.tcl"; exit 1; }
+	status=0; \
+	for corner in slow fast; do \
+	  CLOCK_SOURCE=$(CLOCK_SOURCE) CLOCK_CORNER=$$corner CLOCK_SDC=$(SDC_FILE) \
+	  CLOCK_TARGETS=$(BLOCK_DIR)/clock_targets.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_$(CLOCK_SOURCE)_$$corner || status=1; \
+	done; \
+	exit $$status
+
 # Placed-design checks for CI, once for every mode's constraints
 MODE_SDCS := $(sort $(wildcard $(ROOT)/constraints/$(BLOCK).*.sdc))
 .PHONY: ci
@@ -141,7 +161,7 @@ check: place
 # Each case damages the loaded copy of the placed design and must make the check fail
 .PHONY: check-cases
 check-cases: place
-	@for case in $(ROOT)/tests/cases/check_floorplan_*.tcl; do \
+	@for case in $(ROOT)/tests/cases/$(BLOCK).check_floorplan_*.tcl; do \
 	  name=$$(basename $$case .tcl); \
 	  expected=$$(sed -n 's/^# expect: *//p' $$case); \
 	  echo "[case] $$name, expecting FAIL $$expected"; \

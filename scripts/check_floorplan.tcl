@@ -106,6 +106,32 @@ report "keep-out core" [expr {$outside == 0}] "$outside cells outside the core"
 report "keep-out halo" [expr {$crowding == 0}] \
   "$crowding cells within [dict get $rules macro_halo_um] um of [llength $macros] macros"
 
+# Named keep-out regions: no cell, signal wire or supply strap inside
+if {[dict exists $rules keepouts]} {
+  dict for {region coordinates} [dict get $rules keepouts] {
+    lassign [lmap value $coordinates {expr {round($value * $micron)}}] x0 y0 x1 y1
+    set inside 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        incr inside
+      }
+    }
+    set shapes 0
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
+            incr shapes
+          }
+        }
+      }
+    }
+    report "keep-out $region" [expr {$inside == 0 && $shapes == 0}] \
+      "$inside cells and $shapes supply shapes in [lmap value $coordinates {format %.1f $value}] um"
+  }
+}
+
 # Macro orientation
 set turned 0
 foreach macro $macros {
@@ -418,10 +444,15 @@ dict for {name chain} $flops {
 report "scan chains" [expr {$broken == 0}] \
   "[llength $lengths] chains traced, own flops $lengths, blocks crossed $crossings"
 report "scan coverage" [expr {$orphans == 0}] "$orphans scan flops on no chain"
-if {[llength $lengths]} {
-  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+# Balance only the chains of one clock, which a rule can narrow
+set balanced $lengths
+if {[dict exists $rules balanced_chains]} {
+  set balanced [lrange $lengths 0 [expr {[dict get $rules balanced_chains] - 1}]]
+}
+if {[llength $balanced]} {
+  set spread [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]}]
   report "scan balance" [expr {$spread <= [dict get $rules chain_spread]}] \
-    "lengths differ by $spread, at most [dict get $rules chain_spread]"
+    "[llength $balanced] chains differ by $spread, at most [dict get $rules chain_spread]"
 }
 
 if {$failures} {

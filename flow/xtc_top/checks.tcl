@@ -8,6 +8,10 @@ dict set rules square 0
 dict set rules core_margin_um 10.0
 dict set rules utilization_max_pct 60.0
 
+# The receiver's notch, from the same plan that placed the macros
+source [file join [file dirname [info script]] geometry.tcl]
+dict set rules keepouts [dict create notch [dict get [xtc_plan] notch]]
+
 # Layers
 dict set rules max_routing_layer Metal5
 dict set rules supply_pin_layer TopMetal2
@@ -36,3 +40,6 @@ dict set rules scan_flops {sg13g2_sdf*}
 dict set rules not_flops {sg13g2_slgcp_1 xtc_tile RM_IHPSG13_1P_512x64_c2_bm_bist}
 dict set rules chains 9
 dict set rules chain_spread 1
+
+# Chain 8 holds only the cfg_clk flops, so only the clk chains are balanced
+dict set rules balanced_chains 8
