@@ -442,6 +442,83 @@ The output and input delays of an abutment pair add up to the period less the un
 0.2 ns, the skew allowed between tile clock pins, so that two tiles that each meet their own
 budgets also meet the path between them.
 
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square, and its side comes from its first synthesis so that the final cells fill 58%
+of the core. The plain synthesis at ``S = 8`` takes 294,076 um2 without ABC's buffers. Scan flops
+add 16% (341,323 um2), and the clock tree and repairs about another fifth, which gives
+409,600 um2, 1.39 times the plain synthesis. At 58% that needs a core of 706,200 um2, about
+840 um square. The core is 839.52 x 839.16 um (222 rows of 3.78 um), and the die is 861.84 um
+square.
+
+The lanes sit west to east in the order of their pins. North-edge pins are on Metal4, on a
+3.84 um pitch, grouped by lane, with ``clk`` in the middle. East and west pins are on Metal3, and
+each west pin sits at exactly the height of its east partner, so abutted tiles join straight
+across. Signals route on Metal1 to Metal4.
+
+Top
+~~~
+
+The top is an L around the receiver PHY, which takes the northwest corner. The six tiles abut west
+to east along the south edge, 20 um apart, with 60 um strips outside tiles 0 and 5 for the wrap
+link, the coefficient chain and the scan chains. SRAM ``t`` sits directly north of tile ``t``,
+unrotated, so that its pins on its bottom edge face the tile across a band of 151.2 um. The band
+holds the SRAM capture and write registers, the distribution and collection registers and the
+east-west buses, about 220 wires, which need about 100 um of Metal3 and Metal5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or place
+   * - die
+     - 5410.56 x 1855.98 um
+   * - tile pitch
+     - 881.76 um (861.84 um tiles, 20 um apart)
+   * - notch
+     - x from 0 to 1081.92 um, y from 1236.06 um to the north edge, a fifth of the width and a
+       third of the height
+   * - notch clearance
+     - 20 um above SRAMs 0 and 1, which sets the die's height at 1.5 times the stack below the notch
+   * - sequencer
+     - west end of the band, below the notch, next to the pixel input pins
+   * - output assembly
+     - east end of the band, next to the pixel output pins
+   * - configuration
+     - north edge, east of the notch, under the AXI4-Lite pins
+
+The notch is blocked for cells, wires and straps. Signals route on Metal1 to Metal5.
+
+Clock trees
+-----------
+
+The tile's tree is built to at most 2.7 ns of insertion delay with at most 0.4 ns of skew. The
+top's tree reaches the six tile clock pins within 1.9 ns and within 0.2 ns of each other, so a
+register inside a tile sees at most 4.6 ns and the hierarchy's skew stays within 0.8 ns. The top's
+own registers and the ``cfg_clk`` tree are built to arrive with the tile registers, at the
+tile-pin arrival plus the tile's mean insertion delay, within 0.2 ns, behind a delay trunk.
+Otherwise every path between the top and a tile would fail hold at the fast corner. The SRAM clock
+pins may arrive up to 0.5 ns early, which helps the read path and the SRAM's input hold (0.6 to
+1.2 ns at the slow corner). The rest of that hold is met by delay cells at the SRAM inputs.
+
+Power grid
+----------
+
+The tile's grid is Metal1 rails, vertical Metal4 straps every 49.9 um that join them, and
+horizontal Metal5 straps every 50.4 um, which are its supply pins. The top's grid has vertical
+TopMetal1 straps every 60 um, which cross the tiles' Metal5 straps and join them, and horizontal
+TopMetal2 straps every 80 um, which are the top's supply pins. TopMetal2 straps are 4 um wide, so
+the 5 um spacing rule for TopMetal2 lines wider than 5 um does not apply to them. Over each SRAM,
+Metal5 straps cross its upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join
+TopMetal1.
+
+The static drops of the two levels add up, so the 3% limit for each rail is shared out as 1% in
+the tile and 2% in the top.
+
 Size
 ----
 
