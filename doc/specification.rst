@@ -350,8 +350,10 @@ Clocks and modes
 The crossings between ``clk`` and ``cfg_clk`` are timed paths with no synchronizer. The
 configuration domain passes a COEF_DATA request to the core as a four-phase handshake of
 registered levels, and the core's status returns as registered levels. ``cfg_clk`` may reach its
-port up to 0.3 ns later or 0.1 ns earlier than ``clk`` reaches its own. The constraints apply that
-window as source latency on ``cfg_clk``, and the crossings close setup and hold with it.
+port up to 0.3 ns later or 0.1 ns earlier than ``clk`` reaches its own. The constraints declare
+``cfg_clk`` as a clock of 17.39 ns on its own port, rising with ``clk`` at time 0, and apply that
+window as its source latency, so the crossings close setup and hold with it. A generated clock
+would take its latency from ``clk`` and could not carry the window.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 20 MHz. Every flop
 is a scan flop. A tile has 8 chains, which the top concatenates through the six tiles into its
