@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 BLOCKS := xtc_tile xtc_top
 STAGES := synth floorplan place cts route final
-BLOCK_TARGETS := $(STAGES) abstract ci check image clean clock
+BLOCK_TARGETS := $(STAGES) abstract ci check image clean clock image_route check_final
 
 ifeq ($(BLOCK),)
 
@@ -91,7 +91,7 @@ RUN_floorplan := do-floorplan
 RUN_place := do-place
 RUN_cts := do-cts
 RUN_route := do-route
-RUN_final := do-finish
+RUN_final := do-finish do-gds
 
 # A stage reruns, with every later one, once its stamp is missing
 define stage_rule
@@ -158,6 +158,12 @@ check: place
 	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_RULES=$(BLOCK_DIR)/checks.tcl \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+# Floorplan, scan and layer targets on the final design
+.PHONY: check_final
+check_final: final
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_RULES=$(BLOCK_DIR)/checks.tcl CHECK_STAGE=final \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
+
 # Each case damages the loaded copy of the placed design and must make the check fail
 .PHONY: check-cases
 check-cases: place
@@ -183,6 +189,13 @@ image: place
 	  openroad -no_init -no_splash -exit $(ROOT)/scripts/write_def.tcl
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) IMAGE_DEF=$(RESULTS)/3_place.def \
 	  IMAGE_PNG=$(ROOT)/runs/$(BLOCK)_place.png klayout -zz -r $(ROOT)/scripts/layout_image.py
+
+# Picture of the routed block for runs/
+.PHONY: image_route
+image_route: final
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) IMAGE_DEF=$(RESULTS)/6_final.def \
+	  IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5" IMAGE_PNG=$(ROOT)/runs/$(BLOCK)_route.png \
+	  klayout -zz -r $(ROOT)/scripts/layout_image.py
 
 .PHONY: clean
 clean:

@@ -20,6 +20,21 @@ view = pya.LayoutView()
 view.load_layout(os.environ["IMAGE_DEF"], options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.set_config("text-visible", "false")
+
+# Show only the named layers, if some are named (a routed block reads best by its metal)
+shown = os.environ.get("IMAGE_LAYERS", "").split()
+if shown:
+    layout = view.cellview(0).layout()
+    kept = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.name in shown:
+            kept.add((info.layer, info.datatype))
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        node.visible = (node.source_layer, node.source_datatype) in kept
+        layers.next()
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["IMAGE_PNG"], pixels, pixels)

@@ -5,7 +5,11 @@
 # because the clock tree and the repairs after placement add about a tenth to the cell area.
 dict set rules square 1
 dict set rules core_margin_um 10.0
-dict set rules utilization_max_pct 53.0
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  dict set rules utilization_max_pct 58.0
+} else {
+  dict set rules utilization_max_pct 53.0
+}
 
 # Layers
 dict set rules max_routing_layer Metal4

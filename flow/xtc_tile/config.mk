@@ -47,5 +47,8 @@ export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 
-# Views for the top
-export ABSTRACT_SOURCE = 3_place
+# Routing, with plain fill cells, since the kit's decap cells can break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Views for the top, from the routed and extracted tile
+export ABSTRACT_SOURCE = 6_final
