@@ -36,7 +36,7 @@ Top-level ports
      - in
      - 1
      - async
-     - configuration reset, active low, at least 8 ``cfg_clk`` cycles
+     - configuration reset, active low, over at least 8 rising edges of ``cfg_clk``
    * - ``scan_en``, ``scan_mode``
      - in
      - 1, 1
@@ -128,7 +128,8 @@ Pixel stream
 
 Both pixel interfaces follow the valid/ready rules of AXI4-Stream. Once ``pix_out_valid`` is high,
 it stays high and the output beat stays unchanged until the beat is taken. ``pix_in_ready`` and
-``pix_out_valid`` are driven from registers. ``pix_in_ready`` is low while the core domain is in
+``pix_out_valid`` are driven from registers. ``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol``
+carry no meaning while ``pix_out_valid`` is low. ``pix_in_ready`` is low while the core domain is in
 reset, and while ENABLE is clear and no row is in progress. Flags are ignored on a beat that is not
 accepted.
 

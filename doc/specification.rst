@@ -498,7 +498,9 @@ The notch is blocked for cells, wires and straps. Signals route on Metal1 to Met
 Clock trees
 -----------
 
-The tile's tree is built to at most 2.7 ns of insertion delay with at most 0.4 ns of skew. The
+The tile's tree is built to at most 2.7 ns of insertion delay with at most 0.4 ns of skew. Both are
+measured at every register clock pin, from the late rising arrival with derates, one corner at a
+time, and the skew is the latest arrival less the earliest. The
 top's tree reaches the six tile clock pins within 1.9 ns and within 0.2 ns of each other, so a
 register inside a tile sees at most 4.6 ns and the hierarchy's skew stays within 0.8 ns. The top's
 own registers and the ``cfg_clk`` tree are built to arrive with the tile registers, at the
