@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one named step, its output in build/ci/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "[ci] $name: started"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "[ci] $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "[ci] $name: FAILED in $((SECONDS - start)) s, last lines:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+
+# Function checks at both levels
+step top_bench signoff run signoff/xtc_top.toml --only lock,design,bench -j 4 --out build/ci/so_top_bench
+step tile_bench signoff run signoff/xtc_tile.toml --only lock,design,bench -j 4 --out build/ci/so_tile_bench
+step top_mutants signoff run signoff/xtc_top.toml --only mutants -j 8 --out build/ci/so_top_mutants
+
+# Tile through global placement, with its constraint and supply checks
+step tile_flow make --no-print-directory xtc_tile-ci NUM_CORES=8
+
+# Early sign-off of each level; the top reads the placed tile's views in CI
+step tile_early signoff run signoff/xtc_tile.toml --early build/xtc_tile/results/ihp-sg13g2/xtc_tile/base/3_place.odb -j 4 --out build/ci/so_tile_early
+step tile_views make --no-print-directory xtc_tile-abstract ABSTRACT_SOURCE=3_place
+step top_synth make --no-print-directory xtc_top-synth NUM_CORES=4
+step top_early signoff run signoff/xtc_top.toml --early build/xtc_top/results/ihp-sg13g2/xtc_top/base/1_2_yosys.v -j 4 --out build/ci/so_top_early
+
+# Floorplan and scan targets, and the check's own failing cases
+step tile_floorplan make --no-print-directory xtc_tile-check
+step floorplan_cases make --no-print-directory test-check-floorplan
+
+echo "[ci] failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

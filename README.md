@@ -1,0 +1,62 @@
+# Pollux-XTC
+
+Pollux-XTC is the data-line crosstalk compensator of a 4K OLED timing controller. It takes the
+panel's pixel stream six pixels (180 bits) a beat, predicts for every subpixel the error that its
+own data line and its two neighbors couple into it, and pre-distorts the 10-bit code, bit-exact
+against the reference model. It is a hard macro in IHP SG13G2 at 115 MHz: a top level, `xtc_top`,
+with six copies of one hardened tile, `xtc_tile`, and six 512x64 single-port SRAMs that keep the
+previous row.
+
+![xtc_top after placement](runs/xtc_top_place.png)
+
+*`xtc_top` after placement (run `xtc_top_place`): the receiver notch in grey at the northwest, the
+six SRAMs over the band of top-level cells, and the six tiles along the south edge.*
+
+**Status: not signed off.** Both levels are placed at the real clock. The tile has been taken
+through the clock tree and routing to GDS as a first pass; the top has not. No whole `signoff` run
+has been made at either level, so every layout target below is open.
+
+## Targets and results
+
+Timing is at the slow corner (1.08 V, 125 C), with 5% OCV and the specification's uncertainty.
+Placed figures use ideal clocks and placement parasitics, so they are estimates until sign-off
+extracts the routed layout.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock | 8.695 ns (115 MHz) | tile WNS -0.02 ns, TNS -0.03 ns after placement | `xtc_tile_place` |
+| core clock, top with the tile's views | 8.695 ns | WNS +1.207 ns after placement | `xtc_top_place` |
+| hold, fast corner | 0 ns | top -0.721 ns after placement, before hold repair | `xtc_top_place` |
+| throughput | 640 cycles a row | 640 (`FIGURE row_cycles`) | bench `test=workload` |
+| latency | 16 cycles | 14 (`FIGURE latency_cycles`) | bench `test=workload` |
+| tile utilization | 58% on a square | 50.8% after placement on 861.84 um | `xtc_tile_place` |
+| tile insertion delay and skew | 2.7 ns, 0.4 ns | see runs/ | `xtc_tile_cts` |
+| hierarchy insertion delay and skew | 4.6 ns, 0.8 ns | not built | |
+| static IR drop | 1% tile, 2% top | not run | |
+| DRC and LVS | clean | not run | |
+| tile cells | about 14,000 (SEGMENTS 8 to 32) | 17,495 at synthesis without ABC buffers, SEGMENTS = 8 | `trial_synthesis` |
+| top cells | about 10,000 | 4,407 at synthesis without ABC buffers | `xtc_top_place` |
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make test` | the checks run on every landing (`scripts/ci.sh`): `signoff` lock, design and bench at both levels, mutants, the tile through global placement with its constraint and supply checks, early sign-off of both levels, and the floorplan and scan check with its failing case |
+| `make xtc_tile-place`, `make xtc_top-place` | one level through placement; `make place` does both, the tile's views in between |
+| `make xtc_tile-abstract` | the tile's LEF and its Liberty at the slow, typical and fast corners |
+| `make xtc_tile-check`, `make xtc_top-check` | floorplan and scan targets on the placed database |
+
+Each stage is stamped with a hash of its inputs, so a stage is redone when the content of the RTL,
+constraints, settings or scripts that it reads changes. Results go to `build/BLOCK/`.
+
+The tools needed are OpenROAD, OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, KLayout,
+the IHP SG13G2 kit and `signoff`, the project's sign-off command. Only a `SIGNOFF PASS` from
+`signoff run signoff/NAME.toml` is a sign-off; open items stand in `signoff/pending`.
+
+## Documents
+
+- `doc/specification.rst`: the design, its arithmetic, pipeline, memories, resets, clocks,
+  floorplan and budgets.
+- `doc/interface.rst`: ports and registers, with the outcome of colliding requests.
+- `doc/design_review.rst`: faults found in the plan and what covers each.
+- `runs/`: the table of runs and a record of each run that decided something.
