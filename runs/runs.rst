@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this file. Timing is at the slow
+corner for setup and the fast corner for hold, with 5% OCV and the specification's uncertainty.
+Placed and tree figures use placement parasitics and ideal or built clocks as the record says.
+Area is the standard-cell area without fill, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 10 10 10 12 10 16
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``trial_synthesis``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 279,658 (8 segments)
+   * - ``xtc_tile_place``
+     - placement
+     - -0.02
+     - -0.03
+     - not read
+     - 0 (global route trial)
+     - not run
+     - 357,867
+   * - ``xtc_tile_cts``
+     - clock tree
+     - 0.00
+     - 0.00
+     - +0.03
+     - not run
+     - not run
+     - not read
+   * - ``xtc_tile_route``
+     - GDS, sign-off timing and layout
+     - +0.011
+     - 0.00
+     - +0.025
+     - 0
+     - 0 (router and kit deck)
+     - 394,180
+   * - ``xtc_top_place``
+     - placement
+     - +1.207
+     - 0.00
+     - -0.721 (before hold repair)
+     - not run
+     - not run
+     - 196,579
