@@ -25,7 +25,7 @@ reading of the plan. The status column says what has run so far.
        one-word buffer that writes in the first cycle without a read.
      - Bench run ``test=gaps``: gaps of 1 to 14 cycles between rows and a gap after a row's first
        beat while the previous row drains, bit-exact. Assertion in ``xtc_row_sram``.
-     - see runs/
+     - passes
    * - DR2
      - A row ends early with an odd beat count. Its last word was never written, and the next row
        read a stale word.
@@ -35,7 +35,7 @@ reading of the plan. The status column says what has run so far.
        and makes the following rows first rows until the next ``pix_in_sof``.
      - Bench run ``test=rows``: short rows of odd and even length, a long row, a ``pix_in_sof``
        in mid-row, bit-exact, with ROW_ERROR read back.
-     - see runs/
+     - passes
    * - DR3
      - ENABLE is cleared at row 100. IDLE rose in the blanking, so a COEF_DATA write was accepted
        and the next rows ran on a shifted image. During ``rst_n`` alone IDLE also read 1.
@@ -43,26 +43,26 @@ reading of the plan. The status column says what has run so far.
      - ENABLE clear stops acceptance at the end of the row in progress. IDLE needs the core out of
        reset, ENABLE clear, no row in progress and an empty pipeline. Every other COEF_DATA write
        gets SLVERR and changes nothing.
-     - Bench run ``test=axi``: COEF_DATA writes with ENABLE set, in blanking with ENABLE set and
-       during ``rst_n`` alone, checking SLVERR, the read-back and the output afterwards.
-     - see runs/
+     - Bench run ``test=coef_guard``: COEF_DATA writes with ENABLE set, in blanking with ENABLE set
+       and during ``rst_n`` alone, checking SLVERR, the read-back and the output afterwards.
+     - passes
    * - DR4
      - ``cfg_rst_n`` pulsed during a load set ENABLE back to 1 over a half-loaded image, and its
        asynchronous assertion could cut a write's two shifts to one.
      - medium
      - ENABLE resets to 0. Every flop takes its domain's reset synchronously (DR11). A started
        pair of shifts finishes in the core domain.
-     - Bench run ``test=resets``: ``cfg_rst_n`` in each ``clk`` cycle of a COEF_DATA transfer and
-       in mid-load. The crossings check of sign-off.
-     - see runs/
+     - Bench run ``test=cfg_reset``: ``cfg_rst_n`` in each ``clk`` cycle of a COEF_DATA transfer
+       and in mid-load. The crossings check of sign-off.
+     - bench passes; crossings not run yet
    * - DR5
      - ``rst_n`` alone at beat 300, stream resumed at beat 305. The count restarted in mid-row and
        the next row read misplaced, never-written SRAM words.
      - medium
      - After ``rst_n`` every row is a first row until the next ``pix_in_sof``.
-     - Bench run ``test=resets``: ``rst_n`` at its minimum length in mid-row, alone and with
+     - Bench run ``test=core_reset``: ``rst_n`` at its minimum length in mid-row, alone and with
        ``cfg_rst_n``, then a resumed stream, bit-exact. The four-state Icarus run.
-     - see runs/
+     - bench passes; four-state run not written yet
    * - DR6
      - The clock budget gave the top 1.9 ns to the tile pins and nothing for the top's own
        registers and SRAM clocks. Unpadded, they arrive 2.7 ns before the tile flops and every path
@@ -79,7 +79,7 @@ reading of the plan. The status column says what has run so far.
      - medium
      - A factor of 1.4 on a plain synthesis, 1.2 on one mapped to scan flops.
      - The floorplan check on the placed and the final tile, against 58%.
-     - see runs/
+     - 50.8% placed, 56.0% final
    * - DR8
      - The tile's vertical Metal5 straps ran parallel to the top's TopMetal1, so the top could not
        join them.
@@ -87,7 +87,7 @@ reading of the plan. The status column says what has run so far.
      - The tile's grid is Metal1 rails, sparse vertical Metal4 straps and horizontal Metal5
        straps, which are its supply pins. The top's vertical TopMetal1 crosses them.
      - Sign-off grid and ir at both levels, with every tile supply pin reached at the top.
-     - not built yet
+     - tile passes (0.098% drop); top not routed yet
    * - DR9
      - The SRAM's input hold is 0.6 to 1.2 ns at the slow corner, so write data and address from
        registers beside the pins fail hold at the slow corner as well.
@@ -113,9 +113,9 @@ reading of the plan. The status column says what has run so far.
      - ``xtc_reset_sync`` asserts and releases each domain's reset synchronously, and every flop of
        the domain takes it, so static timing covers both edges as recovery and removal. The minimum
        reset lengths include the synchronizer stages.
-     - Bench run ``test=resets`` (``cfg_rst_n`` in each cycle of a transfer). Sign-off recovery and
-       removal slack and crossings.
-     - fixed in the specification
+     - Bench run ``test=cfg_reset`` (``cfg_rst_n`` in each cycle of a transfer). Sign-off recovery
+       and removal slack and crossings.
+     - fixed; bench passes
    * - DR12
      - The crossings were timed with ``cfg_clk`` and ``clk`` aligned at the ports, although an
        integrator's divider delivers ``cfg_clk`` late. A status bit could then be captured a cycle
@@ -124,7 +124,7 @@ reading of the plan. The status column says what has run so far.
      - The specification allows ``cfg_clk`` from 0.1 ns early to 0.3 ns late against ``clk``. The
        constraints apply that window as source latency, and the crossings close with it.
      - Sign-off setup and hold on the ``clk``/``cfg_clk`` crossings in both modes.
-     - fixed in the specification
+     - fixed in the constraints; top timing after the tree not run yet
    * - DR13
      - The link is lost after beat 299 without ``pix_in_eol`` and restarts with ``pix_in_sof``.
        The new frame's beats continued the old row, and every later row of the frame lost its
@@ -133,4 +133,4 @@ reading of the plan. The status column says what has run so far.
      - A beat with ``pix_in_sof`` always starts a new row at index 0. The beat before it ends the cut
        row as its east edge, ROW_ERROR is set, and the new frame's history is valid.
      - Bench run ``test=rows`` with a ``pix_in_sof`` in mid-row, bit-exact.
-     - fixed in the specification
+     - fixed; bench passes
