@@ -134,3 +134,12 @@ reading of the plan. The status column says what has run so far.
        row as its east edge, ROW_ERROR is set, and the new frame's history is valid.
      - Bench run ``test=rows`` with a ``pix_in_sof`` in mid-row, bit-exact.
      - fixed; bench passes
+   * - DR14
+     - With a tile of 862 um, a 200 um band and SRAMs of 191 um, the stack below the notch is about
+       1,270 um. A notch of a third of the height that clears SRAMs 0 and 1 then needs a die of
+       about 1,900 um, and the plan's figures for band, notch and height cannot all hold.
+     - low
+     - The notch's lower edge sits 20 um above SRAMs 0 and 1, which sets the die height at 1.5 times
+       the stack. The band is 151 um, which holds the band's 220 wires with room to spare.
+     - The floorplan check on the placed top (notch keep-out, pin sides, macro orientation).
+     - passes at placement
