@@ -12,7 +12,7 @@
   "clocks": [
     {"port": "clk", "period_ns": 8.695, "target_ns": 8.695}
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "xtc_tb",
     "instance": "dut.g_tile[0].u_tile",

@@ -151,3 +151,8 @@ input_ns = [0.0, 15.0]
 output_ns = [0.0, 15.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile keeps the plan's scan_mode pin so that every tile and the top share one test interface; the tile has no reset synchronizer or test mux for it to bypass"
