@@ -50,6 +50,14 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (router and kit deck)
      - 394,180
+   * - ``xtc_tile_signoff``
+     - sign-off, SIGNOFF PASS
+     - +0.011
+     - 0.00
+     - +0.025
+     - 0
+     - 0 (kit deck)
+     - 394,180
    * - ``xtc_top_place``
      - placement
      - +1.207
