@@ -12,9 +12,11 @@ previous row.
 *`xtc_top` after placement (run `xtc_top_place`): the receiver notch in grey at the northwest, the
 six SRAMs over the band of top-level cells, and the six tiles along the south edge.*
 
-**Status: not signed off.** Both levels are placed at the real clock. The tile has been taken
-through the clock tree and routing to GDS as a first pass; the top has not. No whole `signoff` run
-has been made at either level, so every layout target below is open.
+**Status: not signed off.** `xtc_tile` has passed a whole `signoff` run (SIGNOFF PASS, run
+`xtc_tile_signoff`). The top, `xtc_top`, has been placed and taken through its clock tree, but it
+has had no whole `signoff` run, so the design as a whole is open. Flat timing through the
+hierarchy, the comparison of the tile's Liberty with flat timing, and the project's own scan
+shift and four-state simulations are not written yet.
 
 ## Targets and results
 
@@ -24,18 +26,18 @@ extracts the routed layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.695 ns (115 MHz) | tile WNS -0.02 ns, TNS -0.03 ns after placement | `xtc_tile_place` |
-| core clock, top with the tile's views | 8.695 ns | WNS +1.207 ns after placement | `xtc_top_place` |
-| hold, fast corner | 0 ns | top -0.721 ns after placement, before hold repair | `xtc_top_place` |
+| core clock, tile | 8.695 ns (115 MHz), slow corner | setup slack +0.011 ns, sign-off | `xtc_tile_signoff` |
+| hold, tile | 0, fast corner | +0.025 ns, sign-off | `xtc_tile_signoff` |
+| core clock, top with the tile's views | 8.695 ns | +1.207 ns after placement (estimate) | `xtc_top_place` |
 | throughput | 640 cycles a row | 640 (`FIGURE row_cycles`) | bench `test=workload` |
 | latency | 16 cycles | 14 (`FIGURE latency_cycles`) | bench `test=workload` |
-| tile utilization | 58% on a square | 50.8% after placement on 861.84 um | `xtc_tile_place` |
-| tile insertion delay and skew | 2.7 ns, 0.4 ns | see runs/ | `xtc_tile_cts` |
-| hierarchy insertion delay and skew | 4.6 ns, 0.8 ns | not built | |
-| static IR drop | 1% tile, 2% top | not run | |
-| DRC and LVS | clean | not run | |
-| tile cells | about 14,000 (SEGMENTS 8 to 32) | 17,495 at synthesis without ABC buffers, SEGMENTS = 8 | `trial_synthesis` |
-| top cells | about 10,000 | 4,407 at synthesis without ABC buffers | `xtc_top_place` |
+| tile utilization | 58% on a square outline | 56.0% of an 839.5 um core, 861.84 um die | `xtc_tile_route` |
+| tile insertion delay and skew | 2.7 ns, 0.4 ns | 1.561 ns, 0.202 ns (slow, extracted) | `xtc_tile_route` |
+| hierarchy insertion delay and skew | 4.6 ns, 0.8 ns | not measured on a routed top | `xtc_top_cts` |
+| static IR drop | 1% tile, 2% top | tile 0.098% | `xtc_tile_signoff` |
+| DRC and LVS | clean | tile clean | `xtc_tile_signoff` |
+| tile cells | about 14,000 (SEGMENTS 8 to 32) | 18,481 synthesized, SEGMENTS = 8 | `trial_synthesis`, `xtc_tile_signoff` |
+| top cells | about 10,000 | 4,407 synthesized, without ABC buffers | `xtc_top_place` |
 
 ## Using the repository
 
