@@ -17,7 +17,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/xt
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/xtc_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/xtc_tile_fast.lib
-export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM).gds \
+	$(PROJECT)/build/xtc_tile/results/ihp-sg13g2/xtc_tile/base/6_final.gds
 export LOAD_ADDITIONAL_FILES = 0
 
 # Corners
@@ -62,8 +63,17 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Clock tree
+# With buffers every 100 um the tree reached the tile pins at 2.3 to 2.5 ns on placement
+# parasitics, and every 300 um at 1.7 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(TOP_FLOW)/gates.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+
+# Routing, with plain fill cells, since the kit's decap cells can break Metal1 spacing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # SRAM timing views for the flow
 # The kit gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is 1 pF, which reads
