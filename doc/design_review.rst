@@ -73,7 +73,7 @@ reading of the plan. The status column says what has run so far.
        delay trunk. SRAM clocks may be up to 0.5 ns early.
      - The clock script on the routed top, insertion and skew through the hierarchy against 4.6 and
        0.8 ns. Flat hold timing at the fast corner.
-     - not built yet
+     - open: met on placement parasitics; after extraction the hierarchy's skew is 0.997 ns
    * - DR7
      - A factor of 1.2 from synthesis to final area gave a tile at 65 to 69% utilization.
      - medium
@@ -95,7 +95,7 @@ reading of the plan. The status column says what has run so far.
      - SRAM clocks up to 0.5 ns early, and about two delay cells a SRAM input in the band.
      - Sign-off hold at the slow and fast corners on the top, with the SRAM pins' worst paths in
        the run record.
-     - not built yet
+     - open: 482 delay cells at SRAM data inputs; sign-off hold -0.116 ns at ``A_DIN[26]``
    * - DR10
      - The output registers are clocked about 4.4 ns after the edge at port ``clk``, after
        ``pix_out_*`` is due if the 4.35 ns output delay counts from that port edge.

@@ -66,3 +66,19 @@ Area is the standard-cell area without fill, macros excluded.
      - not run
      - not run
      - 196,579
+   * - ``xtc_top_cts``
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ``xtc_top_route``
+     - GDS, sign-off timing and layout (FAIL)
+     - -0.373
+     - not read
+     - -0.116
+     - 0
+     - 0 (router); kit deck not run
+     - not read

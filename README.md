@@ -13,10 +13,12 @@ previous row.
 six SRAMs over the band of top-level cells, and the six tiles along the south edge.*
 
 **Status: not signed off.** `xtc_tile` has passed a whole `signoff` run (SIGNOFF PASS, run
-`xtc_tile_signoff`). The top, `xtc_top`, has been placed and taken through its clock tree, but it
-has had no whole `signoff` run, so the design as a whole is open. Flat timing through the
-hierarchy, the comparison of the tile's Liberty with flat timing, and the project's own scan
-shift and four-state simulations are not written yet.
+`xtc_tile_signoff`). The top, `xtc_top`, is routed to GDS, but its sign-off of timing fails: the
+clock groups that balance on placement parasitics move apart after extraction, and setup, hold,
+slew, capacitance and fanout misses remain (run `xtc_top_route`). No whole `signoff` run has been
+made on the top, so the design as a whole is open. Flat timing through the hierarchy, the
+comparison of the tile's Liberty with flat timing, and the project's own scan shift and
+four-state simulations are not written yet.
 
 ## Targets and results
 
@@ -28,14 +30,14 @@ extracts the routed layout.
 |---|---|---|---|
 | core clock, tile | 8.695 ns (115 MHz), slow corner | setup slack +0.011 ns, sign-off | `xtc_tile_signoff` |
 | hold, tile | 0, fast corner | +0.025 ns, sign-off | `xtc_tile_signoff` |
-| core clock, top with the tile's views | 8.695 ns | +1.207 ns after placement (estimate) | `xtc_top_place` |
+| core clock, top with the tile's views | 8.695 ns | setup -0.373 ns, hold -0.116 ns, sign-off of timing on the routed top | `xtc_top_route` |
 | throughput | 640 cycles a row | 640 (`FIGURE row_cycles`) | bench `test=workload` |
 | latency | 16 cycles | 14 (`FIGURE latency_cycles`) | bench `test=workload` |
 | tile utilization | 58% on a square outline | 56.0% of an 839.5 um core, 861.84 um die | `xtc_tile_route` |
 | tile insertion delay and skew | 2.7 ns, 0.4 ns | 1.561 ns, 0.202 ns (slow, extracted) | `xtc_tile_route` |
-| hierarchy insertion delay and skew | 4.6 ns, 0.8 ns | not measured on a routed top | `xtc_top_cts` |
-| static IR drop | 1% tile, 2% top | tile 0.098% | `xtc_tile_signoff` |
-| DRC and LVS | clean | tile clean | `xtc_tile_signoff` |
+| hierarchy insertion delay and skew | 4.6 ns, 0.8 ns | 3.437 ns, 0.997 ns (slow, routed, flow extraction) | `xtc_top_route` |
+| static IR drop | 1% tile, 2% top | tile 0.098%, top 0.11% | `xtc_tile_signoff`, `xtc_top_route` |
+| DRC and LVS | clean | tile clean; top not run | `xtc_tile_signoff` |
 | tile cells | about 14,000 (SEGMENTS 8 to 32) | 18,481 synthesized, SEGMENTS = 8 | `trial_synthesis`, `xtc_tile_signoff` |
 | top cells | about 10,000 | 4,407 synthesized, without ABC buffers | `xtc_top_place` |
 
