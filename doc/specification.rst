@@ -509,6 +509,11 @@ Otherwise every path between the top and a tile would fail hold at the fast corn
 pins may arrive up to 0.5 ns early, which helps the read path and the SRAM's input hold (0.6 to
 1.2 ns at the slow corner). The rest of that hold is met by delay cells at the SRAM inputs.
 
+At the top, the groups are compared by their mean arrivals at both corners on the extracted
+layout. The tile registers' arrival is the tile pin's arrival plus the tile's own mean insertion
+delay. The top's registers and the ``cfg_clk`` registers must lie within 0.2 ns of that mean, and
+each SRAM clock pin from 0 to 0.5 ns before the mean of the top's registers.
+
 Power grid
 ----------
 
