@@ -132,7 +132,9 @@ module xtc_beat_sequencer
 
   assign head_free = ~head_valid | output_room;
   assign head_load = head_free & (skid_valid | accept);
-  assign skid_load = accept & (skid_valid | ~head_free);
+  // Load the skid whenever a beat may arrive while the head is held, so that its clock gate
+  // enable comes from registers alone. A load without pix_in_valid leaves skid_valid low.
+  assign skid_load = pix_in_ready & ~head_free;
   assign head_valid_next = ~head_free | skid_valid | accept;
   assign skid_valid_next = head_free ? (skid_valid & accept) : (skid_valid | accept);
 

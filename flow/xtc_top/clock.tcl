@@ -49,6 +49,52 @@ proc xtc_report_groups {label} {
 }
 xtc_report_groups "after the tree"
 
+# Split the clock nets that drive more than eight loads
+# Where a gated branch's registers sit close together, the tree builder drops the middle levels
+# and its root buffer drove up to 32 buffers, over the cells' fanout limit of 8. Each group of
+# eight loads, taken in order along x, gets a buffer at its centre.
+set fanout_limit 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach load $group {
+      lassign $load x y iterm
+      incr x_sum $x
+      incr y_sum $y
+      lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$x_sum / double([llength $group]) / $dbu}]
+    set y [expr {$y_sum / double([llength $group]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -buffer_name clk_split_$split -net_name clk_split_$split -location [list $x $y]
+    incr split
+  }
+}
+estimate_parasitics -placement
+puts "Clock: $split buffers split nets over a fanout of $fanout_limit"
+xtc_report_groups "after the split"
+
 # Delay the configuration clock to arrive with the tile registers
 # cfg_clk has 75 registers near its pin, so its own tree is three levels deep and arrives about
 # 2.4 ns ahead of the tile registers. Delay cells go in ahead of its root, one at a time, until the

@@ -3,6 +3,7 @@
 # Repair during placement buffers the nets that cross the array on straight lines over the
 # tiles, and detailed placement then moves those buffers up to 800 um into the band. Route
 # globally, so that the repair sees each net's way round the tiles, repair again and legalize.
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
 estimate_parasitics -global_routing
