@@ -1,8 +1,17 @@
 # Pollux-XTC build
 
 include flow/common.mk
+include mk/scan.mk
+include mk/reset.mk
+include mk/flat.mk
+include mk/topmetal2.mk
 
 # Checks run on every landing
 .PHONY: test
 test:
 	scripts/ci.sh
+
+# Every level from its sources to GDS, the sign-off command on both, and the own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -27,9 +27,9 @@ step() {
 }
 
 
-# Function checks at both levels
-step top_bench signoff run signoff/xtc_top.toml --only lock,design,bench -j 4 --out build/ci/so_top_bench
-step tile_bench signoff run signoff/xtc_tile.toml --only lock,design,bench -j 4 --out build/ci/so_tile_bench
+# Function and coverage checks at both levels
+step top_bench signoff run signoff/xtc_top.toml --only lock,design,bench,coverage -j 4 --out build/ci/so_top_bench
+step tile_bench signoff run signoff/xtc_tile.toml --only lock,design,bench,coverage -j 4 --out build/ci/so_tile_bench
 step top_mutants signoff run signoff/xtc_top.toml --only mutants -j 8 --out build/ci/so_top_mutants
 
 # Tile through global placement, with its constraint and supply checks
@@ -44,6 +44,14 @@ step top_early signoff run signoff/xtc_top.toml --early build/xtc_top/results/ih
 # Floorplan and scan targets, and the check's own failing cases
 step tile_floorplan make --no-print-directory xtc_tile-check
 step floorplan_cases make --no-print-directory test-check-floorplan
+
+# Four-state reset simulation of both synthesized netlists, and its failing cases
+step reset_sim make --no-print-directory reset-sim-synth
+step reset_sim_cases make --no-print-directory test-reset-sim
+
+# Failing cases of the layout checks that run on the final GDS
+step topmetal2_cases make --no-print-directory test-topmetal2
+step antenna_strict_cases make --no-print-directory test-antenna-strict
 
 echo "[ci] failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Full sign-off of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+jobs=${SIGNOFF_JOBS:-8}
+logs=build/signoff_all
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Run one named step, its output in build/signoff_all/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "[signoff] $name: started"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "[signoff] $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "[signoff] $name: FAILED in $((SECONDS - start)) s"
+  fi
+  grep -E '^(PASS|FAIL)|^SIGNOFF ' "$logs/$name.log" | sed 's/^/    /' | tail -n 40
+}
+
+# Build every level from its sources; nothing is judged without both
+step build_tile make --no-print-directory xtc_tile-final xtc_tile-abstract NUM_CORES="$jobs"
+step build_top make --no-print-directory xtc_top-eco NUM_CORES="$jobs"
+if [ "$failed" -ne 0 ]; then
+  echo "[signoff] the build failed: ${failures[*]}"
+  exit 1
+fi
+top_results=build/xtc_top/results/ihp-sg13g2/xtc_top/eco
+tile_results=build/xtc_tile/results/ihp-sg13g2/xtc_tile/base
+
+# Start the strict antenna deck, which runs for half an hour, beside the rest
+make --no-print-directory antenna-strict GDS_TOP="$top_results/6_final.gds" \
+  >"$logs/antenna_strict.log" 2>&1 &
+antenna=$!
+
+# The sign-off command at each level, the tile first, since the top reads its verdict
+step tile_signoff signoff run signoff/xtc_tile.toml -j "$jobs"
+step top_signoff signoff run signoff/xtc_top.toml -j "$jobs"
+
+# The project's own checks on the final layouts
+step tile_clock make --no-print-directory xtc_tile-clock CLOCK_SOURCE=6_final
+step top_clock make --no-print-directory xtc_top-clock CLOCK_SOURCE=6_final
+step tile_floorplan make --no-print-directory xtc_tile-check_final
+step top_floorplan make --no-print-directory xtc_top-check_final
+step scan_flush make --no-print-directory scan-flush \
+  SCAN_TOP_NETLIST="$top_results/6_final.v" SCAN_TILE_NETLIST="$tile_results/6_final.v"
+step reset_sim make --no-print-directory reset-sim RESET_TOP_FINAL="$(pwd)/$top_results/6_final.v"
+step flat_timing make --no-print-directory flat-timing TOP_OUT=build/signoff/xtc_top
+step flat_compare make --no-print-directory flat-compare TOP_OUT=build/signoff/xtc_top
+step topmetal2 make --no-print-directory check-topmetal2 GDS_TOP="$top_results/6_final.gds"
+
+# Damaged inputs on which each own check must fail
+step scan_flush_cases make --no-print-directory test-scan-flush \
+  SCAN_TOP_NETLIST="$top_results/6_final.v" SCAN_TILE_NETLIST="$tile_results/6_final.v"
+step reset_sim_cases make --no-print-directory test-reset-sim
+step flat_compare_cases make --no-print-directory test-flat-compare TOP_OUT=build/signoff/xtc_top
+step topmetal2_cases make --no-print-directory test-topmetal2
+step antenna_strict_cases make --no-print-directory test-antenna-strict
+step floorplan_cases make --no-print-directory test-check-floorplan
+
+# Collect the strict antenna deck
+echo "[signoff] antenna_strict: waiting"
+if wait "$antenna"; then
+  passed=$((passed + 1))
+  echo "[signoff] antenna_strict: passed"
+else
+  failed=$((failed + 1))
+  failures+=(antenna_strict)
+  echo "[signoff] antenna_strict: FAILED"
+fi
+grep -E '^(PASS|FAIL)' "$logs/antenna_strict.log" | sed 's/^/    /' | tail -n 20
+
+echo "[signoff] failed steps: ${failures[*]:-none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
