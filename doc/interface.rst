@@ -185,7 +185,9 @@ Transaction rules
 
 The slave handles one transaction at a time. It accepts a write when both ``axi_awvalid`` and
 ``axi_wvalid`` are high, and takes the address and the data in the same cycle. It accepts a read
-when ``axi_arvalid`` is high.
+when ``axi_arvalid`` is high. As AXI4-Lite requires, the master must hold ``axi_awaddr``,
+``axi_wdata``, ``axi_wstrb`` and ``axi_araddr`` stable while their valid is high and the transfer
+has not been accepted, and must hold every valid low while ``cfg_rst_n`` is asserted.
 
 .. list-table::
    :header-rows: 1
