@@ -356,9 +356,11 @@ window as its source latency, so the crossings close setup and hold with it. A g
 would take its latency from ``clk`` and could not carry the window.
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 20 MHz. Every flop
-is a scan flop. A tile has 8 chains, which the top concatenates through the six tiles into its
-core chains 0 to 7, adding its own ``clk`` flops. Chain 8 holds the ``cfg_clk`` flops, so no chain
-mixes clocks. Clock gates take ``scan_en`` on their test enable.
+is a scan flop. A tile has 8 chains. The top's core chain ``i`` (0 to 7) runs from ``scan_in[i]``
+through chain ``i`` of tiles 0 to 5, as the RTL connects them, and then through about 275 of the
+top's own ``clk`` flops to ``scan_out[i]``. Chain 8 holds the 75 ``cfg_clk`` flops, so no chain
+mixes clocks, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
+their test enable.
 
 Port budgets
 ------------
@@ -443,6 +445,11 @@ clock arrival, minimum delays are 0, and in ``shift`` every port has 15 ns.
 The output and input delays of an abutment pair add up to the period less the uncertainty plus
 0.2 ns, the skew allowed between tile clock pins, so that two tiles that each meet their own
 budgets also meet the path between them.
+
+The tile's timing views hold each input check as a single value, taken with the tile's own input
+drivers, so a slow edge from a long top wire would make them optimistic. The views therefore
+limit the transition at every tile input to 0.6 ns at the slow corner, 0.5 ns at the typical and
+0.4 ns at the fast corner, and the top's repair meets those limits.
 
 Floorplan
 ---------
@@ -563,3 +570,12 @@ Latency
 The latency from an accepted beat to its output is 14 cycles, within the limit of 16. The tile
 takes 9 of them, and the lane's multiplies may not take more stages, because the timing
 controller delays its syncs by a fixed count.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5150d85``. Its last change gave the input skid register's clock gate
+an enable from registers alone, because the enable's path from ``pix_in_valid`` missed setup at the
+top after the gate was copied into every tile column. From the freeze on, an RTL change needs a
+reason from a timing or sign-off report, a review finding or a failing test, and is listed in this
+section with that reason.

@@ -11,7 +11,7 @@ PYTHON ?= python3
 
 BLOCKS := xtc_tile xtc_top
 STAGES := synth floorplan place cts route final
-BLOCK_TARGETS := $(STAGES) abstract ci check image clean clock image_route check_final
+BLOCK_TARGETS := $(STAGES) eco abstract ci check image clean clock image_route check_final
 
 ifeq ($(BLOCK),)
 
@@ -71,8 +71,10 @@ ABSTRACT_SOURCE ?= 3_place
 ABSTRACT_AFTER := $(word $(firstword $(subst _, ,$(ABSTRACT_SOURCE))),synth floorplan place cts route final)
 $(shell mkdir -p $(STAMP_DIR))
 $(file >$(STAMP_DIR)/settings,$(foreach name,$(CONFIG_VARS),$(name)=$($(name))$(newline)))
+ECO_TCL := $(wildcard $(BLOCK_DIR)/eco.tcl)
 STAMPS := $(shell $(PYTHON) $(ROOT)/flow/stamp.py --root $(ROOT) --settings $(STAMP_DIR)/settings \
-	--abstract-after $(ABSTRACT_AFTER) --extra abstract=$(BLOCK_DIR)/abstract.tcl $(STAGES) abstract)
+	--abstract-after $(ABSTRACT_AFTER) --extra abstract=$(BLOCK_DIR)/abstract.tcl \
+	$(if $(ECO_TCL),--extra eco=$(ECO_TCL)) $(STAGES) $(if $(ECO_TCL),eco) abstract)
 ifeq ($(words $(STAMPS)),0)
 $(error flow/stamp.py gave no stage stamps for $(BLOCK))
 endif
@@ -110,7 +112,35 @@ $(eval $(call stage_rule,floorplan,synth,place cts route final))
 $(eval $(call stage_rule,place,floorplan,cts route final))
 $(eval $(call stage_rule,cts,place,route final))
 $(eval $(call stage_rule,route,cts,final))
-$(eval $(call stage_rule,final,route,))
+$(eval $(call stage_rule,final,route,$(if $(ECO_TCL),eco)))
+
+# Last repairs on the routed block, as a flow variant of their own
+# The ECO reads the final database and its extraction, and the final report and GDS of the
+# variant follow from its output. Blocks without flow/BLOCK/eco.tcl end at the final stage.
+ECO_RESULTS := $(WORK_HOME)/results/$(PLATFORM_NAME)/$(DESIGN_NAME)/eco
+.PHONY: eco
+ifneq ($(ECO_TCL),)
+eco: $(call stamp,eco)
+$(call stamp,eco): | $(call stamp,final)
+	@echo "[flow] $(BLOCK) eco: inputs changed, rebuilding from this stage"
+	rm -f $(STAMP_DIR)/eco.*
+	rm -rf $(foreach kind,results logs reports objects,$(WORK_HOME)/$(kind)/$(PLATFORM_NAME)/$(DESIGN_NAME)/eco)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_in.spef
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	touch $@
+	@echo "[flow] $(BLOCK) eco: done"
+else
+eco: final
+endif
+
+# The block's last database: the ECO's where there is one
+FINAL_VARIANT := $(if $(ECO_TCL),eco,base)
+FINAL_STAGE := $(if $(ECO_TCL),eco,final)
 
 # Timing views, one openroad session a corner
 .PHONY: abstract
@@ -128,7 +158,8 @@ $(call stamp,abstract): | $(call stamp,$(ABSTRACT_AFTER))
 
 # Clock insertion delay and skew, one openroad session a corner
 CLOCK_SOURCE ?= 4_cts
-CLOCK_AFTER := $(word $(firstword $(subst _, ,$(CLOCK_SOURCE))),$(STAGES))
+CLOCK_AFTER := $(if $(filter 6_final,$(CLOCK_SOURCE)),$(FINAL_STAGE),$(word $(firstword $(subst _, ,$(CLOCK_SOURCE))),$(STAGES)))
+CLOCK_VARIANT := $(if $(filter 6_final,$(CLOCK_SOURCE)),$(FINAL_VARIANT),base)
 .PHONY: clock
 clock: | $(call stamp,$(CLOCK_AFTER))
 	@test -f $(BLOCK_DIR)/clock_targets.tcl || { echo "[flow] $(BLOCK) has no clock_targets.tcl"; exit 1; }
@@ -136,7 +167,7 @@ clock: | $(call stamp,$(CLOCK_AFTER))
 	for corner in slow fast; do \
 	  CLOCK_SOURCE=$(CLOCK_SOURCE) CLOCK_CORNER=$$corner CLOCK_SDC=$(SDC_FILE) \
 	  CLOCK_TARGETS=$(BLOCK_DIR)/clock_targets.tcl \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl \
+	  $(ORFS) FLOW_VARIANT=$(CLOCK_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl \
 	    RUN_LOG_NAME_STEM=clock_$(CLOCK_SOURCE)_$$corner || status=1; \
 	done; \
 	exit $$status
@@ -160,8 +191,8 @@ check: place
 
 # Floorplan, scan and layer targets on the final design
 .PHONY: check_final
-check_final: final
-	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_RULES=$(BLOCK_DIR)/checks.tcl CHECK_STAGE=final \
+check_final: $(FINAL_STAGE)
+	CHECK_ODB=$(WORK_HOME)/results/$(PLATFORM_NAME)/$(DESIGN_NAME)/$(FINAL_VARIANT)/6_final.odb CHECK_RULES=$(BLOCK_DIR)/checks.tcl CHECK_STAGE=final \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
 
 # Each case damages the loaded copy of the placed design and must make the check fail
@@ -192,8 +223,9 @@ image: place
 
 # Picture of the routed block for runs/
 .PHONY: image_route
-image_route: final
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) IMAGE_DEF=$(RESULTS)/6_final.def \
+image_route: $(FINAL_STAGE)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM_NAME) \
+	  IMAGE_DEF=$(WORK_HOME)/results/$(PLATFORM_NAME)/$(DESIGN_NAME)/$(FINAL_VARIANT)/6_final.def \
 	  IMAGE_LAYERS="Metal2 Metal3 Metal4 Metal5" IMAGE_PNG=$(ROOT)/runs/$(BLOCK)_route.png \
 	  klayout -zz -r $(ROOT)/scripts/layout_image.py
 

@@ -17,6 +17,7 @@ ORFS_STAGES = {
     "cts": ["cts"],
     "route": ["grt", "route"],
     "final": ["final"],
+    "eco": ["final"],
     "abstract": ["generate_abstract"],
 }
 

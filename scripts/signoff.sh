@@ -44,8 +44,13 @@ make --no-print-directory antenna-strict GDS_TOP="$top_results/6_final.gds" \
 antenna=$!
 
 # The sign-off command at each level, the tile first, since the top reads its verdict
+# The top's run is mostly its DRC, over an hour, so the own checks that read only the flow's
+# results run beside it, and flat timing, which reads its extraction, after it.
 step tile_signoff signoff run signoff/xtc_tile.toml -j "$jobs"
-step top_signoff signoff run signoff/xtc_top.toml -j "$jobs"
+echo "[signoff] top_signoff: started"
+top_start=$SECONDS
+signoff run signoff/xtc_top.toml -j "$jobs" >"$logs/top_signoff.log" 2>&1 &
+top_signoff=$!
 
 # The project's own checks on the final layouts
 step tile_clock make --no-print-directory xtc_tile-clock CLOCK_SOURCE=6_final
@@ -55,18 +60,30 @@ step top_floorplan make --no-print-directory xtc_top-check_final
 step scan_flush make --no-print-directory scan-flush \
   SCAN_TOP_NETLIST="$top_results/6_final.v" SCAN_TILE_NETLIST="$tile_results/6_final.v"
 step reset_sim make --no-print-directory reset-sim RESET_TOP_FINAL="$(pwd)/$top_results/6_final.v"
-step flat_timing make --no-print-directory flat-timing TOP_OUT=build/signoff/xtc_top
-step flat_compare make --no-print-directory flat-compare TOP_OUT=build/signoff/xtc_top
 step topmetal2 make --no-print-directory check-topmetal2 GDS_TOP="$top_results/6_final.gds"
 
 # Damaged inputs on which each own check must fail
 step scan_flush_cases make --no-print-directory test-scan-flush \
   SCAN_TOP_NETLIST="$top_results/6_final.v" SCAN_TILE_NETLIST="$tile_results/6_final.v"
 step reset_sim_cases make --no-print-directory test-reset-sim
-step flat_compare_cases make --no-print-directory test-flat-compare TOP_OUT=build/signoff/xtc_top
 step topmetal2_cases make --no-print-directory test-topmetal2
 step antenna_strict_cases make --no-print-directory test-antenna-strict
 step floorplan_cases make --no-print-directory test-check-floorplan
+
+# Collect the top's sign-off, then time the hierarchy flat from both levels' extraction
+echo "[signoff] top_signoff: waiting"
+if wait "$top_signoff"; then
+  passed=$((passed + 1))
+  echo "[signoff] top_signoff: passed in $((SECONDS - top_start)) s"
+else
+  failed=$((failed + 1))
+  failures+=(top_signoff)
+  echo "[signoff] top_signoff: FAILED in $((SECONDS - top_start)) s"
+fi
+grep -E '^(PASS|FAIL|ERROR|N/A)|^SIGNOFF ' "$logs/top_signoff.log" | sed 's/^/    /' | tail -n 40
+step flat_timing make --no-print-directory flat-timing TOP_OUT=build/signoff/xtc_top
+step flat_compare make --no-print-directory flat-compare TOP_OUT=build/signoff/xtc_top
+step flat_compare_cases make --no-print-directory test-flat-compare TOP_OUT=build/signoff/xtc_top
 
 # Collect the strict antenna deck
 echo "[signoff] antenna_strict: waiting"

@@ -28,6 +28,21 @@ if {[file exists $spef]} {
 puts "Abstract: $corner view from $source"
 write_timing_model -library_name xtc_tile_$corner -cell_name xtc_tile $views/xtc_tile_$corner.lib
 
+# Limit the edges at the tile's inputs
+# The view holds each input check as one value, taken with the tile's own input drivers, so a
+# slow edge from a long top wire makes it optimistic (by 0.68 ns at 3.1 ns). Each input gets a
+# max_transition, which the top's repair then meets.
+set limit [dict get {slow 0.6 typ 0.5 fast 0.4} $corner]
+set handle [open $views/xtc_tile_$corner.lib]
+set text [read $handle]
+close $handle
+set count [regsub -all {(\n(\s*)pin\("[^"]+"\) \{\n\s*direction : input;\n)} $text \
+  "\\1\\2  max_transition : $limit;\n" text]
+set handle [open $views/xtc_tile_$corner.lib w]
+puts -nonewline $handle $text
+close $handle
+puts "Abstract: max_transition $limit ns on $count inputs"
+
 # Physical abstract once, from the typical session
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/xtc_tile.lef

@@ -60,7 +60,11 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail.tcl
 
 # Timing repair
+# Antenna diodes and detailed routing came after the last repair and left 29 pins up to 25% over
+# their capacitance limit, so repair works to margins below the limits.
 export HOLD_SLACK_MARGIN = 0.05
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 40
 
 # Clock tree
 # With buffers every 100 um the tree reached the tile pins at 2.3 to 2.5 ns on placement

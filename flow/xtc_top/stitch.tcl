@@ -120,7 +120,10 @@ foreach inst [$block getInsts] {
 }
 puts "xtc_top: [llength $core_flops] clk and [llength $config_flops] cfg_clk scan flops"
 
-# Core chains: the top's flops, then tiles 0 to 5, which the RTL already chains
+# Core chains: tiles 0 to 5, which the RTL already chains from scan_in, then the top's flops
+# The tiles' scan inputs keep the RTL's connections, so the functional netlist matches the RTL at
+# every tile pin. Each chain's flops run west in the lower half of its band of rows and back east
+# in the upper half, from tile 5 to scan_out on the east edge.
 set last_tile ""
 foreach tile [xtc_macros xtc_tile] {
   if {[xtc_instance_index [$tile getName]] == 5} {
@@ -130,34 +133,27 @@ foreach tile [xtc_macros xtc_tile] {
 set core_flops [lsort -integer -index 2 $core_flops]
 set count [llength $core_flops]
 for {set chain 0} {$chain < 8} {incr chain} {
-  # Take one band of rows by height, run west to east
+  # Take one band of rows by height, out west and back east
   set first [expr {$chain * $count / 8}]
   set last [expr {($chain + 1) * $count / 8 - 1}]
-  set lane [lmap flop [lsort -integer -index 1 [lrange $core_flops $first $last]] {lindex $flop 0}]
-
-  # Put the flops between scan_in and tile 0
-  set head [xtc_input_net $block "scan_in\[$chain\]"]
-  set tile_inputs {}
-  foreach pin [$head getITerms] {
-    if {![$pin isOutputSignal]} {
-      lappend tile_inputs $pin
-      $pin disconnect
-    }
-  }
-  set tail [xtc_link $head $lane]
-  foreach pin $tile_inputs {
-    $pin connect $tail
+  set band [lrange $core_flops $first $last]
+  set middle [expr {[llength $band] / 2}]
+  set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+  set homeward [lsort -integer -index 1 [lrange $band $middle end]]
+  set lane [lmap flop [concat $outward $homeward] {lindex $flop 0}]
+  if {[llength $lane] > 1 && [xtc_first_sync_stage [lindex $lane end]]} {
+    set lane [lreplace $lane end-1 end [lindex $lane end] [lindex $lane end-1]]
   }
 
-  # Bring tile 5's chain out on scan_out
+  # Follow tile 5's chain through the flops to scan_out
   set tile_output [$last_tile findITerm "scan_out\[$chain\]"]
   set net [$tile_output getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_chain_$chain"]
     $tile_output connect $net
   }
-  xtc_drive_output $block "scan_out\[$chain\]" $net
-  puts "xtc_top: chain $chain has [llength $lane] top flops ahead of [llength $tile_inputs] tile pins"
+  xtc_drive_output $block "scan_out\[$chain\]" [xtc_link $net $lane]
+  puts "xtc_top: chain $chain has [llength $lane] top flops after tile 5"
 }
 
 # Configuration chain, west to east, never ending on a synchronizer's first stage

@@ -1,0 +1,245 @@
+# xtc_top ECO on the routed top
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+source $::env(DESIGN_DIR)/clock_targets.tcl
+dict set targets eco_clock_slew_ns 0.16
+dict set targets eco_tile_pin_window_ns 0.05
+dict set targets eco_tile_pin_stage_ns 0.125
+dict set targets eco_hold_margin_ns 0.08
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time against the extracted routing, with budgets from the built tree
+# The port budgets take their reference register from the clock arrivals when the constraints are
+# read, so the extraction goes in first.
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(XTC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Late arrivals at a list of pins, as min, mean and max
+proc eco_spread {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
+}
+
+proc eco_pin {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Register clock pins of one clock, the blocks and SRAMs aside
+proc eco_register_pins {clock_name} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock_name] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] ne "BLOCK"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == xtc_tile" *] -filter "name == clk"]
+set sram_pins [get_pins {g_tile[*].u_row_sram.u_sram/A_CLK}]
+proc eco_report {label} {
+  global tile_pins sram_pins
+  foreach {group pins} [list tile $tile_pins sram $sram_pins core [eco_register_pins clk] \
+      config [eco_register_pins cfg_clk]] {
+    lassign [eco_spread $pins] low mean high
+    puts [format "ECO %s: %-6s %5d pins, min %.3f, mean %.3f, max %.3f ns" \
+      $label $group [llength $pins] $low $mean $high]
+  }
+}
+eco_report "as routed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Start incremental routing, so that every edit below gets its own estimate
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Pins and their places on every signal net, to find the nets that the edits touch
+proc eco_net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y"
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [eco_net_signature $net]
+  }
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Buffer the output ports that a flop drives directly
+# Chains 0 to 7 end on a top flop since the top's flops follow tile 5, and the port buffer that
+# synthesis gave the tied output does not survive stitching there. A buffer beside each such port
+# keeps the port apart from the logic.
+set buffered 0
+foreach port [get_ports -filter "direction == output" *] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set driver [eco_driver [$bterm getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, 20.0), [[$block getDieArea] xMax] / double($dbu) - 20.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, 20.0), [[$block getDieArea] yMax] / double($dbu) - 20.0)}]
+  set name eco_port_$buffered
+  insert_buffer -net [get_nets [string map {\\ {}} [[$bterm getNet] getName]]] -buffer_cell sg13g2_buf_4 \
+    -buffer_name $name -net_name $name -location [list $x $y]
+  incr buffered
+}
+puts "ECO: $buffered output ports buffered"
+
+# Lift the early tile clock pins toward the latest one
+# The tree reaches the six tile pins over 0.3 ns once routed, against 0.2 ns allowed, because the
+# tile pin nets run 800 um to 5 mm. Each early pin gets a chain of buffers beside it. The new nets
+# have no extraction yet, so the chain's length comes from a stage delay of 0.125 ns. Routed
+# chains of sg13g2_buf_8 showed 0.2 ns for the first stage and 0.13 ns for each further one at the
+# slow corner, so the pins stop short of the latest one rather than pass it.
+set latest_pin 0.0
+foreach pin $tile_pins {
+  set latest_pin [expr {max($latest_pin, [get_property $pin arrival_max_rise])}]
+}
+set target [expr {$latest_pin - [dict get $targets eco_tile_pin_window_ns]}]
+set stage [dict get $targets eco_tile_pin_stage_ns]
+set lifted 0
+foreach pin $tile_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  set stages [expr {max(0, int(round(($target - $arrival) / $stage)))}]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  for {set count 0} {$count < $stages} {incr count} {
+    set name eco_clock_lift_$lifted
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name $name -net_name $name \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4.0 + 4.0 * $count}]]
+    incr lifted
+  }
+  puts [format "ECO: %s at %.3f ns, %d buffers toward %.3f ns" [get_full_name $pin] $arrival $stages $target]
+}
+
+# Move leaf clock buffers to their registers where the edges come in slow
+# Clock edges reached 154 ps at the typical corner on a leaf net whose buffer stood 300 um from
+# its registers. Such a buffer moves to the centre of its loads, which adds no stage to the
+# branch.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [eco_driver $net]] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      set registers 0
+    }
+    set worst [expr {max($worst, [get_property [eco_pin $iterm] slew_max_rise])}]
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+    incr count
+  }
+  if {!$registers || $worst <= [dict get $targets eco_clock_slew_ns]} {
+    continue
+  }
+  set inst [$driver getInst]
+  $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  $inst setPlacementStatus PLACED
+  puts [format "ECO: %s moved to its %d registers, edges %.3f ns" [$inst getName] $count $worst]
+  incr moved
+}
+puts "ECO: $moved leaf clock buffers moved"
+eco_report "after the clock edits"
+
+# Repair hold at both corners against the extracted wires
+# New nets here have no parasitics, since the database's extraction covers only the old ones.
+# Hold buffers sit beside their loads on short nets, so this holds for them; repair of slew, load
+# and setup in this state made longer nets worse, and stays in the route stage.
+repair_timing -hold -hold_margin [dict get $targets eco_hold_margin_ns] -repair_tns 100
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Legalize the new, resized and moved cells alone
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name]
+      && [dict get $masters $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the old wires off every net whose pins changed or moved, and route those nets again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_net_signature $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted nets lose their wires"
+global_route -end_incremental
+global_connect
+set arguments [list -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt]
+detailed_route {*}$arguments
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$arguments
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+
+# Fill and hand the database to the final report
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
