@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 jobs=${SIGNOFF_JOBS:-8}
+record=${SIGNOFF_RECORD:+--record}
 logs=build/signoff_all
 mkdir -p "$logs"
 passed=0
@@ -46,10 +47,10 @@ antenna=$!
 # The sign-off command at each level, the tile first, since the top reads its verdict
 # The top's run is mostly its DRC, over an hour, so the own checks that read only the flow's
 # results run beside it, and flat timing, which reads its extraction, after it.
-step tile_signoff signoff run signoff/xtc_tile.toml -j "$jobs"
+step tile_signoff signoff run signoff/xtc_tile.toml -j "$jobs" $record
 echo "[signoff] top_signoff: started"
 top_start=$SECONDS
-signoff run signoff/xtc_top.toml -j "$jobs" >"$logs/top_signoff.log" 2>&1 &
+signoff run signoff/xtc_top.toml -j "$jobs" $record >"$logs/top_signoff.log" 2>&1 &
 top_signoff=$!
 
 # The project's own checks on the final layouts
