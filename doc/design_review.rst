@@ -73,7 +73,9 @@ reading of the plan. The status column says what has run so far.
        delay trunk. SRAM clocks may be up to 0.5 ns early.
      - The clock script on the routed top, insertion and skew through the hierarchy against 4.6 and
        0.8 ns. Flat hold timing at the fast corner.
-     - open: met on placement parasitics; after extraction the hierarchy's skew is 0.997 ns
+     - met on the routed top (run ``xtc_top_closure``, ``eco4``): hierarchy insertion 3.015 ns,
+       skew 0.412 ns slow and 0.264 ns fast, tile pins 0.174 ns apart; flat hold +0.056 ns at
+       the fast corner (run ``flat_timing``)
    * - DR7
      - A factor of 1.2 from synthesis to final area gave a tile at 65 to 69% utilization.
      - medium
@@ -87,7 +89,8 @@ reading of the plan. The status column says what has run so far.
      - The tile's grid is Metal1 rails, sparse vertical Metal4 straps and horizontal Metal5
        straps, which are its supply pins. The top's vertical TopMetal1 crosses them.
      - Sign-off grid and ir at both levels, with every tile supply pin reached at the top.
-     - tile passes (0.098% drop); top not routed yet
+     - grid and ir pass at both levels, every tile and SRAM supply pin reached at the top
+       (tile 0.098%, top 0.11% drop)
    * - DR9
      - The SRAM's input hold is 0.6 to 1.2 ns at the slow corner, so write data and address from
        registers beside the pins fail hold at the slow corner as well.
@@ -95,7 +98,8 @@ reading of the plan. The status column says what has run so far.
      - SRAM clocks up to 0.5 ns early, and about two delay cells a SRAM input in the band.
      - Sign-off hold at the slow and fast corners on the top, with the SRAM pins' worst paths in
        the run record.
-     - open: 482 delay cells at SRAM data inputs; sign-off hold -0.116 ns at ``A_DIN[26]``
+     - met: worst SRAM input hold +0.130 ns slow and +0.056 ns fast at ``g_tile[1]``'s
+       ``A_DIN`` (run ``xtc_top_closure``)
    * - DR10
      - The output registers are clocked about 4.4 ns after the edge at port ``clk``, after
        ``pix_out_*`` is due if the 4.35 ns output delay counts from that port edge.

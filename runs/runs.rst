@@ -82,3 +82,27 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (router); kit deck not run
      - not read
+   * - ``xtc_top_closure`` (``r2``)
+     - GDS, sign-off timing and layout (FAIL: electrical)
+     - +0.145
+     - 0.00
+     - +0.005
+     - 0
+     - 0 (router)
+     - 251,540
+   * - ``xtc_top_closure`` (``r3``)
+     - GDS, sign-off timing and layout (FAIL: hold, port buffers)
+     - +0.322
+     - 0.00
+     - -0.023
+     - 0
+     - 0 (router)
+     - 259,280
+   * - ``xtc_top_closure`` (``eco4``)
+     - ECO on ``r3``, sign-off timing and layout pass
+     - +0.311
+     - 0.00
+     - +0.056
+     - 0
+     - 0 (router)
+     - 260,390
