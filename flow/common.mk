@@ -73,6 +73,7 @@ $(shell mkdir -p $(STAMP_DIR))
 $(file >$(STAMP_DIR)/settings,$(foreach name,$(CONFIG_VARS),$(name)=$($(name))$(newline)))
 ECO_TCL := $(wildcard $(BLOCK_DIR)/eco.tcl)
 STAMPS := $(shell $(PYTHON) $(ROOT)/flow/stamp.py --root $(ROOT) --settings $(STAMP_DIR)/settings \
+	--work-home $(WORK_HOME) \
 	--abstract-after $(ABSTRACT_AFTER) --extra abstract=$(BLOCK_DIR)/abstract.tcl \
 	$(if $(ECO_TCL),--extra eco=$(ECO_TCL)) $(STAGES) $(if $(ECO_TCL),eco) abstract)
 ifeq ($(words $(STAMPS)),0)

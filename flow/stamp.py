@@ -52,9 +52,16 @@ def variable_stages(flow_home):
     return stages
 
 
+# The block's own build folder, whose files the flow writes: the same stage could otherwise stamp
+# differently before and after one of them exists
+OWN_OUTPUTS = []
+
+
 def project_file(word, root, base):
     for folder in (base, root):
         path = os.path.normpath(os.path.join(folder, word))
+        if any(path.startswith(own + os.sep) for own in OWN_OUTPUTS):
+            return None
         if os.path.isfile(path) and path.startswith(root + os.sep):
             return path
     return None
@@ -112,12 +119,16 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--abstract-after", default="place")
+    parser.add_argument("--work-home", help="the block's build folder, left out of the stamps")
     parser.add_argument("--extra", action="append", default=[], metavar="STAGE=FILE",
                         help="a script that a stage runs beyond what its settings name")
     parser.add_argument("stages", nargs="+")
     args = parser.parse_args()
 
     root = os.path.realpath(args.root)
+    if args.work_home:
+        OWN_OUTPUTS.append(os.path.normpath(os.path.join(root, os.path.relpath(
+            os.path.abspath(args.work_home), os.path.abspath(args.root)))))
     flow_home = os.path.realpath(args.flow_home)
     settings = load_settings(args.settings)
     stages_of = variable_stages(flow_home)
