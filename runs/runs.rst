@@ -106,3 +106,11 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (router)
      - 260,390
+   * - ``signoff_full``
+     - clean checkout to GDS, SIGNOFF PASS at both levels
+     - +0.311 (top), +0.011 (tile)
+     - 0.00
+     - +0.056 (top), +0.025 (tile)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 260,390 (top), 394,180 (tile)
