@@ -62,7 +62,7 @@ reading of the plan. The status column says what has run so far.
      - After ``rst_n`` every row is a first row until the next ``pix_in_sof``.
      - Bench run ``test=core_reset``: ``rst_n`` at its minimum length in mid-row, alone and with
        ``cfg_rst_n``, then a resumed stream, bit-exact. The four-state Icarus run.
-     - bench passes; the four-state Icarus run (`make reset-sim`) shows no unknown control output
+     - bench passes; the four-state Icarus run (``make reset-sim``) shows no unknown control output
    * - DR6
      - The clock budget gave the top 1.9 ns to the tile pins and nothing for the top's own
        registers and SRAM clocks. Unpadded, they arrive 2.7 ns before the tile flops and every path
