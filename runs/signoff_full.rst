@@ -54,6 +54,29 @@ the tiles and SRAMs take 95.8 mW; the bench's noise raised it from 116.2 mW. ``r
 the run table for the first time.
 
 
+Surviving mutants
+-----------------
+
+The mutants check passed at both levels. The top's earlier whole run named five survivors, and
+the bench then gained noise on the pixel inputs whenever they are not valid and 60 short rows
+with stalls. None of the five is killed by that or by any legal stimulus found. A side-by-side run
+of the clean and the five mutated tops over 600,000 cycles of legal traffic (three seeds, with
+COEF_DATA loads, cut and short rows, gaps, stalls, back-pressure, noise, AXI traffic and resets at
+their minimum lengths) showed no output difference, while each mutation changed its own signal in
+4 to 198,500 cycles. The reasons:
+
+- ``head_load`` with ``accept`` or ``skid_valid`` stuck at 1: the head register then also loads
+  while ``head_valid`` stays low. Nothing reads it then except a drain advance, which carries the
+  beat as a bubble or as the row-end flag of a last beat, where ``seq_last`` already sets it.
+- ``head_valid`` without reset: it clears at the first clock edge of the synchronized core reset,
+  which lasts at least 8 edges.
+- ``coef_start`` inverted in ``xtc_config``: the register then holds the write data from the cycle
+  before the handshake, which AXI4-Lite keeps stable while ``axi_wvalid`` is high (interface
+  description, Transaction rules). A control run with data changing under ``axi_wvalid``, which
+  the protocol forbids, did show differences.
+- ``error_s8[1]`` stuck at 0: bits 4 to 0 of ``error_s8`` cannot carry into bit 5 of the rounded
+  sum, so they never reach the output.
+
 Own checks
 ----------
 
