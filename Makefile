@@ -10,6 +10,7 @@ include mk/handoff.mk
 include mk/supply.mk
 include mk/handoff_sdc.mk
 include mk/mutants.mk
+include mk/outline.mk
 
 # Checks run on every landing
 .PHONY: test

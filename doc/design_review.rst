@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now in the specification
 (or the reason for none) and the test or run that covers it. Rows DR10 to DR13 come from a second
-reading of the plan. The status column says what has run so far.
+reading of the plan, and rows DR15 to DR18 from the review of the derivative outline for release
+1.1. The status column says what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,37 @@ reading of the plan. The status column says what has run so far.
      - The floorplan check on the placed top (notch keep-out, pin sides, macro orientation).
      - passes at placement and on the final top, with the tiles' channels judged at 20 um at
        most (19.68 um, run ``release_1_0``)
+   * - DR15
+     - SRAM 0's wires were to run through the gap between SRAMs 1 and 2. With the planned moves
+       that gap is 24.16 um, about 100 vertical tracks on Metal2 and Metal4 (59 after the flow's
+       adjustments), against about 110 wires of the frozen feeder. The path was also 2.1 to
+       2.9 mm, not 1.3 mm.
+     - high
+     - A column of about 70 um between the notch and SRAM 1 carries SRAM 0's wires; SRAM 1 starts
+       near 1,112.56 um and the path is about 1.4 mm.
+     - Global route of the new top with no overflow, its congestion map in the run record, and
+       slow-corner setup and fast-corner hold on SRAM 0's paths after routing.
+     - STATUS_DR15
+   * - DR16
+     - The notch is a third of the height on 3.78 um rows, so height is 11.34 n um. A 150 um band
+       with 20 um of clearance lands on n = 134, 7.920 mm2, over the 7.9 mm2 goal.
+     - medium
+     - 15 um of clearance or a 145 um band under the notch, n = 133, 1,508.22 um, 7.861 mm2.
+     - ``signoff`` goal on ``die_area_um2`` in the top's configuration, and the floorplan check
+       of the notch's proportions.
+     - STATUS_DR16
+   * - DR17
+     - The top's floorplan check divides every cell and macro by the core. On the smaller core the
+       tiles and SRAMs alone take 64.6%, and 68.0% with the top's cells, over the check's 60%.
+     - medium
+     - The check divides by the core less the macros and the notch.
+     - The floorplan check on the placed and final top in CI and in ``make signoff``, with a
+       failing case.
+     - STATUS_DR17
+   * - DR18
+     - The goal asked for no rise in the top's power, but the removed area held only straps,
+       while tile 0's SRAM wires grow by about 1.5 mm each (an estimated 0.35 to 0.6 mW more).
+     - low
+     - Top power on the workload at most 1 mW over release 1.0's 103.3 mW.
+     - ``signoff`` power on the workload in the release run, against the top's own goal.
+     - STATUS_DR18

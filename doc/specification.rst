@@ -479,11 +479,35 @@ Top
 ~~~
 
 The top is an L around the receiver PHY, which takes the northwest corner. The six tiles abut west
-to east along the south edge, less than 20 um apart, with 60 um strips outside tiles 0 and 5 for the wrap
-link, the coefficient chain and the scan chains. SRAM ``t`` sits directly north of tile ``t``,
-unrotated, so that its pins on its bottom edge face the tile across a band of 150.06 um. The band
-holds the SRAM capture and write registers, the distribution and collection registers and the
-east-west buses, about 220 wires, which need about 100 um of Metal3 and Metal5 tracks.
+to east along the south edge, less than 20 um apart, with 60 um strips outside tiles 0 and 5 for
+the wrap link, the coefficient chain, the scan chains and, on the west, the pixel inputs. A band
+of 150.06 um runs over the tiles from end to end. It holds the distribution and collection
+registers, the SRAM capture and write registers of SRAMs 1 to 5, and the east-west buses, about
+220 wires, which need about 100 um of Metal3 and Metal5 tracks.
+
+The SRAMs stand in two rows, all unrotated, so that their pins on their bottom edges face south:
+
+- Row A sits on the band and holds SRAMs 1 to 5, each as close to its tile's centre as the row
+  allows. Tile ``t``'s centre is at 484.56 + 848.64 ``t`` um. SRAM 5 is centred on tile 5. SRAM 1
+  starts 70.08 um east of the notch, at 1112.64 um, and SRAMs 2 to 4 follow it 20 um apart, which
+  leaves 24.80 um to SRAM 5. A gap of 20 um holds about 100 vertical tracks, fewer than the
+  110 or so wires of one SRAM, so no SRAM's wires pass between two SRAMs.
+- The column of 70.08 um between the notch and SRAM 1 is kept free of macros. It carries SRAM 0's
+  wires between its channel and the band.
+- Row B holds SRAM 0 above SRAM 1, flush with the core's north edge on the row grid. Between the
+  rows a channel of 122.40 um holds SRAM 0's capture and write registers, with its read beside the
+  SRAM. SRAM 0's wires run from the channel down the column to the band and west to tile 0, about
+  1.4 mm from SRAM 0's centre. The SRAM address and enables come from the band's east end without
+  a register (through ``read_enable``), about 7 mm of route to SRAM 0.
+- Row B east of SRAM 0 holds the configuration block and the coefficient loader, under the
+  AXI4-Lite pins.
+
+The notch is a fifth of the width and a third of the height. On rows of 3.78 um the die's height
+is then 11.34 ``n`` um and the notch's lower edge 7.56 ``n`` um. Since the notch only has to
+clear the band, the edge must lie at least 15 um over the band's top (990.36 um), which gives
+``n`` = 133: a die of 1508.22 um and an edge at 1005.48 um, 15.12 um over the band. With 20 um
+of clearance ``n`` would be 134, 1519.56 um and 7.920 mm2, over the 7.9 mm2 goal; a thinner band
+under the notch saves 11.34 um of height for every 7.56 um.
 
 .. list-table::
    :header-rows: 1
@@ -491,22 +515,43 @@ east-west buses, about 220 wires, which need about 100 um of Metal3 and Metal5 t
    * - item
      - size or place
    * - die
-     - 5212.32 x 1803.06 um
+     - 5212.32 x 1508.22 um, 7.861 mm2 (release 1.0: 5212.32 x 1803.06 um, 9.398 mm2)
+   * - core
+     - inset 10.08 um west and east and 11.34 um south and north
    * - tile pitch
      - 848.64 um (828.96 um tiles, 19.68 um apart, the pitch rounded down to the 0.48 um site grid)
+   * - band
+     - y from 840.30 to 990.36 um, the full width of the core
+   * - row A
+     - y from 990.36 to 1181.70 um; SRAMs 1 to 5 at x = 1112.64, 1917.12, 2721.60, 3526.08 and
+       4335.36 um
+   * - column
+     - x from 1042.56 to 1112.64 um, beside the notch, free of macros
+   * - channel
+     - y from 1181.70 to 1304.10 um over SRAM 1
+   * - row B
+     - SRAM 0 at (1112.64, 1304.10) um, its top edge 1.44 um under the core's north edge
    * - notch
-     - x from 0 to 1042.56 um, y from 1202.04 um to the north edge, a fifth of the width and a
-       third of the height
-   * - notch clearance
-     - 20 um above SRAMs 0 and 1, which sets the die's height at 1.5 times the stack below the notch
+     - x from 0 to 1042.56 um, y from 1005.48 um to the north edge (``n`` = 133)
    * - sequencer
      - west end of the band, below the notch, next to the pixel input pins
    * - output assembly
      - east end of the band, next to the pixel output pins
-   * - configuration
-     - north edge, east of the notch, under the AXI4-Lite pins
+   * - configuration and coefficient loader
+     - row B east of SRAM 0, under the AXI4-Lite pins
 
-The notch is blocked for cells, wires and straps. Signals route on Metal1 to Metal5.
+Pins: the 193 pixel input and scan input pins sit on the west edge on Metal3 at a 1.68 um pitch
+(324 um), centred between 650.36 um and the band's top, so below the notch and beside tile 0's
+upper part; the west strip carries them up into the band. Each pixel output and scan output pin
+sits on the east edge at its partner's height. The AXI4-Lite pins, ``cfg_clk`` and ``cfg_rst_n``
+sit on the north edge on Metal4 at a 1.92 um pitch between 20 and 320 um east of SRAM 0. ``clk``,
+``rst_n``, ``scan_en`` and ``scan_mode`` sit on the north edge over the gap between SRAMs 2 and 3,
+9.6 um apart.
+
+The notch is blocked for cells, wires and straps. Signals route on Metal1 to Metal5. The
+floorplan check judges the notch's proportions, each side within one site or one row, and holds
+the top's own cells to at most 25% of the core less the macros and the notch, since the tiles
+and SRAMs take about 65% of the core.
 
 Clock trees
 -----------

@@ -61,19 +61,69 @@ report "core margin" [expr {[um $least] >= [dict get $rules core_margin_um]}] \
   "least margin [um $least] um, at least [dict get $rules core_margin_um] um"
 
 # Utilization: every cell but fill, over the core
+# With the basis "free", only the cells outside macros count, over the core less the macros
+# and the named keep-outs, so that a level built around large macros is judged on its own cells.
+proc box_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set free_basis [expr {[dict exists $rules utilization_basis] && [dict get $rules utilization_basis] eq "free"}]
 set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} {
     continue
   }
+  if {$free_basis && [$master isBlock]} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [box_overlap $core_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]}]
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
+set basis_area $core_area
+set basis "core"
+if {$free_basis} {
+  set keepout_area 0.0
+  if {[dict exists $rules keepouts]} {
+    dict for {region coordinates} [dict get $rules keepouts] {
+      set keepout_area [expr {$keepout_area + [box_overlap $core_box [lmap value $coordinates {expr {round($value * $micron)}}]]}]
+    }
+  }
+  set basis_area [expr {$core_area - $macro_area - $keepout_area}]
+  set basis "core less [format %.0f [expr {$macro_area / $micron / $micron}]] um2 of macros and [format %.0f [expr {$keepout_area / $micron / $micron}]] um2 of keep-outs"
+  if {$basis_area <= 0} {
+    report utilization 0 "no free core area left ($basis)"
+    set basis_area 1.0
+  }
+}
+set utilization [expr {100.0 * $cell_area / $basis_area}]
 set minimum [expr {[dict exists $rules utilization_min_pct] ? [dict get $rules utilization_min_pct] : 0.0}]
 report utilization [expr {$utilization >= $minimum && $utilization <= [dict get $rules utilization_max_pct]}] \
-  "[format %.2f $utilization]% of [format %.0f [expr {$core_area / $micron / $micron}]] um2, [format %.1f $minimum]% to [dict get $rules utilization_max_pct]%"
+  "[format %.2f $utilization]% of [format %.0f [expr {$basis_area / $micron / $micron}]] um2 ($basis), [format %.1f $minimum]% to [dict get $rules utilization_max_pct]%"
+
+# Notch proportions: a named keep-out in the die's north-west corner, a given share of the die's
+# width and height, each side within one site or one row
+if {[dict exists $rules notch]} {
+  set notch_rule [dict get $rules notch]
+  set region [dict get $notch_rule region]
+  lassign [lmap value [dict get $rules keepouts $region] {expr {round($value * $micron)}}] x0 y0 x1 y1
+  set want_width [expr {[dict get $notch_rule width_fraction] * $width}]
+  set want_height [expr {[dict get $notch_rule height_fraction] * $height}]
+  set site_step [expr {round([dict get $notch_rule site_um] * $micron)}]
+  set row_step [expr {round([dict get $notch_rule row_um] * $micron)}]
+  set cornered [expr {$x0 == [$die xMin] && $y1 == [$die yMax]}]
+  set wide [expr {abs(($x1 - $x0) - $want_width) <= $site_step}]
+  set high [expr {abs(($y1 - $y0) - $want_height) <= $row_step}]
+  report "notch proportions" [expr {$cornered && $wide && $high}] \
+    "$region [um [expr {$x1 - $x0}]] x [um [expr {$y1 - $y0}]] um at ([um $x0], [um $y1]), die [um $width] x [um $height] um, [dict get $notch_rule width_fraction] of the width and [format %.4f [dict get $notch_rule height_fraction]] of the height, in the north-west corner"
+}
 
 # Keep-outs: cells inside the core and clear of every macro's halo
 set halo [expr {round([dict get $rules macro_halo_um] * $micron)}]

@@ -49,6 +49,12 @@ step top_early signoff run signoff/xtc_top.toml --early build/xtc_top/results/ih
 step tile_floorplan make --no-print-directory xtc_tile-check
 step floorplan_cases make --no-print-directory test-check-floorplan
 
+# The top placed on the placed tile's views, its floorplan check (the notch's proportions and the
+# top's cells over the core less the macros and the notch) and the check's failing cases
+step top_place make --no-print-directory xtc_top-place NUM_CORES=8
+step top_floorplan make --no-print-directory xtc_top-check NUM_CORES=4
+step top_floorplan_cases make --no-print-directory test-check-floorplan-top NUM_CORES=4
+
 # Four-state reset simulation of both synthesized netlists, and its failing cases
 step reset_sim make --no-print-directory reset-sim-synth
 step reset_sim_cases make --no-print-directory test-reset-sim

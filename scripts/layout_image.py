@@ -6,6 +6,9 @@ import pya
 
 platform = os.environ["PLATFORM_DIR"]
 pixels = int(os.environ.get("IMAGE_PIXELS", "800"))
+# Optional picture size WIDTHxHEIGHT in pixels and window "x0 y0 x1 y1" in um
+width, height = (int(value) for value in os.environ.get("IMAGE_SIZE", f"{pixels}x{pixels}").split("x"))
+window = [float(value) for value in os.environ.get("IMAGE_BOX", "").split()]
 
 # Read the DEF against the kit's LEF
 options = pya.LoadLayoutOptions()
@@ -36,6 +39,11 @@ if shown:
         node.visible = (node.source_layer, node.source_datatype) in kept
         layers.next()
 view.max_hier()
-view.zoom_fit()
-view.save_image(os.environ["IMAGE_PNG"], pixels, pixels)
+if len(window) == 4:
+    view.zoom_box(pya.DBox(*window))
+elif window:
+    raise SystemExit("IMAGE_BOX needs four numbers: x0 y0 x1 y1 in um")
+else:
+    view.zoom_fit()
+view.save_image(os.environ["IMAGE_PNG"], width, height)
 print("Image:", os.environ["IMAGE_PNG"])

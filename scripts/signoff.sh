@@ -58,6 +58,7 @@ top_signoff=$!
 step tile_clock make --no-print-directory xtc_tile-clock CLOCK_SOURCE=6_final
 step top_clock make --no-print-directory xtc_top-clock CLOCK_SOURCE=6_final
 step tile_floorplan make --no-print-directory xtc_tile-check_final
+step top_floorplan_placed make --no-print-directory xtc_top-check
 step top_floorplan make --no-print-directory xtc_top-check_final
 step scan_flush make --no-print-directory scan-flush \
   SCAN_TOP_NETLIST="$top_results/6_final.v" SCAN_TILE_NETLIST="$tile_results/6_final.v"
@@ -66,6 +67,8 @@ step topmetal2 make --no-print-directory check-topmetal2 GDS_TOP="$top_results/6
 step diodes make --no-print-directory count-diodes
 step prove_mutant29 make --no-print-directory prove-mutant29
 step supply_sources make --no-print-directory check-supply-sources
+step congestion_map make --no-print-directory congestion-map OUTLINE_PNG="$(pwd)/build/outline/xtc_top_congestion.png"
+step sram_paths make --no-print-directory sram-paths
 
 # The top's release run, which leaves out the kit's extra DRC rules and ends before the plain run
 if [ "$release" = 1 ]; then

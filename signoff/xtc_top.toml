@@ -114,8 +114,14 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each AXI response is always 0"
 
-# The outline joins the targets at RTL freeze: 5410.56 x 1855.98 um with the receiver notch
-# (specification, Floorplan)
+# Release 1.1 takes the top to an outline of at most 7.9 mm2 with the SRAMs in two rows beside the
+# notch (specification, Floorplan; design review DR16)
 [[goal]]
 figure = "die_area_um2"
-max = 10041891.2
+max = 7900000
+
+# Top power on the workload at most 1 mW over release 1.0's 103.3 mW, since SRAM 0's wires grow
+# (design review DR18)
+[[goal]]
+figure = "power_mw"
+max = 104.3

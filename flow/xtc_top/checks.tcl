@@ -1,16 +1,21 @@
 # Top floorplan and scan targets
 
 # Outline and fill
-# The top is a rectangle with the receiver's notch blocked, so it is not square. The six tiles
-# and SRAMs take 54% of the core and the top's own cells about 2%. A bound of 60% holds the top's
-# cells to twice their first placement, beyond which the band needs rework.
+# The top is a rectangle with the receiver's notch blocked, so it is not square. The tiles and
+# SRAMs take about 65% of the core, so the top's own cells are judged over the core less the
+# macros and the notch (specification, Floorplan): a bound of 25% holds them to twice their
+# first placement, beyond which the band needs rework.
 dict set rules square 0
 dict set rules core_margin_um 10.0
-dict set rules utilization_max_pct 60.0
+dict set rules utilization_basis free
+dict set rules utilization_max_pct 25.0
 
-# The receiver's notch, from the same plan that placed the macros
+# The receiver's notch, from the same plan that placed the macros, a fifth of the die's width
+# and a third of its height within one site or one row
 source [file join [file dirname [info script]] geometry.tcl]
 dict set rules keepouts [dict create notch [dict get [xtc_plan] notch]]
+dict set rules notch [dict create region notch width_fraction 0.2 height_fraction [expr {1.0 / 3.0}] \
+  site_um $::xtc_site_width row_um $::xtc_row_height]
 
 # Layers
 dict set rules max_routing_layer Metal5

@@ -5,7 +5,13 @@ set ::xtc_margin 10.0
 set ::xtc_strip 60.0
 set ::xtc_tile_gap 20.0
 set ::xtc_band 150.0
-set ::xtc_notch_clearance 20.0
+# The notch clears the band only (specification, Floorplan): 15 um puts its lower edge on row
+# grid step n = 133 with a 150 um band.
+set ::xtc_notch_clearance 15.0
+# Free column between the notch and row A, which carries SRAM 0's wires to the band
+set ::xtc_column 70.0
+# Gap between neighbouring SRAMs of row A
+set ::xtc_sram_gap 20.0
 
 set ::xtc_site_width 0.48
 set ::xtc_row_height 3.78
@@ -41,25 +47,40 @@ proc xtc_plan {} {
     lappend tiles [list [expr {$core_x + $::xtc_strip + $t * $pitch}] $core_y]
   }
   set array_right [expr {[lindex $tiles 5 0] + $tile_width}]
-
-  # SRAMs over the band, centred on their tiles
-  set band_bottom [expr {$core_y + $tile_height}]
-  set sram_y [xtc_snap [expr {$band_bottom + $::xtc_band}] $row]
-  set srams {}
-  foreach tile $tiles {
-    set x [xtc_snap [expr {[lindex $tile 0] + ($tile_width - $sram_width) / 2.0}] $site]
-    lappend srams [list $x $sram_y]
-  }
-  set sram_top [expr {$sram_y + $sram_height}]
-
-  # The notch is a fifth of the width and a third of the height, and its lower edge clears
-  # SRAMs 0 and 1, so the height follows from the stack below it.
   set core_right [expr {$array_right + $::xtc_strip}]
   set die_width [xtc_snap [expr {$core_right + $::xtc_margin}] $site]
-  set notch_y [xtc_snap [expr {$sram_top + $::xtc_notch_clearance}] $row]
-  set core_top [expr {$core_y + ceil((1.5 * $notch_y - 2 * $core_y) / $row) * $row}]
-  set die_height [expr {$core_top + $core_y}]
+  set band_bottom [expr {$core_y + $tile_height}]
+  set band_top [xtc_snap [expr {$band_bottom + $::xtc_band}] $row]
+
+  # The notch is a fifth of the width and a third of the height, and its lower edge clears the
+  # band. On rows of 3.78 um the die is 11.34 n um high and the notch's lower edge 7.56 n um up.
   set notch_x [xtc_snap [expr {$die_width / 5.0}] $site]
+  set n [expr {int(ceil(($band_top + $::xtc_notch_clearance) / (2.0 * $row) - 1e-6))}]
+  set notch_y [expr {2 * $n * $row}]
+  set die_height [expr {3 * $n * $row}]
+  set core_top [expr {$die_height - $core_y}]
+
+  # Row A on the band: SRAM 5 centred on its tile, SRAM 1 east of the column beside the notch,
+  # SRAMs 2 to 4 after it at the row's gap
+  set sram_y $band_top
+  set centred5 [xtc_snap [expr {[lindex $tiles 5 0] + ($tile_width - $sram_width) / 2.0}] $site]
+  set first [expr {ceil(($notch_x + $::xtc_column) / $site - 1e-6) * $site}]
+  set step [expr {ceil(($sram_width + $::xtc_sram_gap) / $site - 1e-6) * $site}]
+  set row_a {}
+  for {set k 1} {$k <= 4} {incr k} {
+    lappend row_a [list [expr {$first + ($k - 1) * $step}] $sram_y]
+  }
+  lappend row_a [list $centred5 $sram_y]
+  if {[lindex $row_a 3 0] + $sram_width + $::xtc_sram_gap > $centred5 + 1e-6} {
+    utl::error FLW 903 "SRAMs 1 to 4 from [format %.2f $first] um run into SRAM 5 at [format %.2f $centred5] um."
+  }
+  set row_a_top [expr {$sram_y + $sram_height}]
+
+  # Row B: SRAM 0 above SRAM 1, flush with the core's top on the row grid, pins facing the
+  # channel over row A
+  set row_b_y [expr {$core_y + floor(($core_top - $sram_height - $core_y) / $row + 1e-6) * $row}]
+  set srams [concat [list [list $first $row_b_y]] $row_a]
+  set sram0_right [expr {$first + $sram_width}]
 
   return [dict create \
     die [list 0 0 $die_width $die_height] \
@@ -68,7 +89,11 @@ proc xtc_plan {} {
     sram_size [list $sram_width $sram_height] \
     tiles $tiles \
     srams $srams \
-    band [list $core_x $band_bottom $core_right $sram_y] \
+    rows $n \
+    band [list $core_x $band_bottom $core_right $band_top] \
+    column [list $notch_x $band_top $first $row_a_top] \
+    channel [list $first $row_a_top $sram0_right $row_b_y] \
+    config [list $sram0_right $row_a_top $core_right $core_top] \
     notch [list 0 $notch_y $notch_x $die_height]]
 }
 

@@ -41,23 +41,19 @@ proc xtc_place_edge {names edge layer from to step} {
 set ::xtc_die_right $die_right
 set ::xtc_die_top $die_top
 
-# Pixel input on the west edge, beside the sequencer below the notch
-set top_of_sram [expr {$band_top + $sram_height}]
-xtc_place_edge [dict get $groups west] west Metal3 $band_bottom $top_of_sram 1.68
+# Pixel input on the west edge below the notch, from the band's top down beside tile 0's upper
+# part, and the output at the same heights on the east edge. 193 pins at 1.68 um take 324 um.
+set pixel_span 340.0
+xtc_place_edge [dict get $groups west] west Metal3 [expr {$band_top - $pixel_span}] $band_top 1.68
+xtc_place_edge [dict get $groups east] east Metal3 [expr {$band_top - $pixel_span}] $band_top 1.68
 
-# Pixel output on the east edge, beside the output assembly
-xtc_place_edge [dict get $groups east] east Metal3 $band_bottom $top_of_sram 1.68
+# AXI4-Lite on the north edge over row B east of SRAM 0, where the configuration block and the
+# coefficient loader sit
+lassign [dict get $plan config] config_left
+xtc_place_edge [dict get $groups config] north Metal4 [expr {$config_left + 20.0}] [expr {$config_left + 320.0}] 1.92
 
-# AXI4-Lite over the first SRAM gap east of the notch, where the configuration block sits
+# Core clock, reset and test controls over the middle of the array, down the gap between
+# SRAMs 2 and 3
 set srams [dict get $plan srams]
-for {set k 0} {$k < 5} {incr k} {
-  set gap_centre [expr {([lindex $srams $k 0] + $sram_width + [lindex $srams [expr {$k + 1}] 0]) / 2.0}]
-  if {$gap_centre - 150.0 > $notch_right} {
-    break
-  }
-}
-xtc_place_edge [dict get $groups config] north Metal4 [expr {$gap_centre - 150.0}] [expr {$gap_centre + 150.0}] 1.92
-
-# Core clock, reset and test controls over the middle of the array
 set middle [expr {([lindex $srams 2 0] + $sram_width + [lindex $srams 3 0]) / 2.0}]
 xtc_place_edge [dict get $groups core] north Metal4 [expr {$middle - 20.0}] [expr {$middle + 20.0}] 9.6

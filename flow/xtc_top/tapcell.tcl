@@ -32,3 +32,16 @@ foreach row [$block getRows] {
   incr trimmed
 }
 puts "xtc_top: $trimmed rows trimmed at the notch"
+
+# Drop row pieces too narrow for a supply strap to cross, such as the 4.8 um left between the
+# halos of SRAMs 4 and 5, whose rails the grid could not reach (PDN-0179)
+set narrowest [expr {round(20.0 * $dbu)}]
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] < $narrowest} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "xtc_top: $dropped rows narrower than 20 um dropped"
