@@ -25,10 +25,13 @@ congestion-map:
 	  --regions $(OUTLINE_BUILD)/regions.txt --png $(OUTLINE_PNG)
 
 # Slack of every SRAM's address and enables, write data and read data at the slow (setup) and
-# fast (hold) corners, with propagated clocks on global-route parasitics
+# fast (hold) corners, with propagated clocks, on global-route parasitics or, with
+# SRAM_PARASITICS set to sign-off's parasitics folder and OUTLINE_ODB to the final database, on
+# the extracted layout
+SRAM_PARASITICS ?= global_routing
 .PHONY: sram-paths
 sram-paths:
-	SRAM_ODB=$(OUTLINE_ODB) SRAM_PARASITICS=global_routing SRAM_PROPAGATED=1 \
+	SRAM_ODB=$(OUTLINE_ODB) SRAM_PARASITICS=$(SRAM_PARASITICS) SRAM_PROPAGATED=1 \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(OUTLINE_ROOT)/flow/xtc_top/config.mk \
 	  WORK_HOME=$(OUTLINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(OUTLINE_THREADS) \
 	  run RUN_SCRIPT=$(OUTLINE_ROOT)/scripts/sram_paths.tcl RUN_LOG_NAME_STEM=sram_paths

@@ -104,6 +104,8 @@ grep -E '^(PASS|FAIL|ERROR|N/A)|^SIGNOFF ' "$logs/top_signoff.log" | sed 's/^/  
 step flat_timing make --no-print-directory flat-timing TOP_OUT=build/signoff/xtc_top
 step flat_compare make --no-print-directory flat-compare TOP_OUT=build/signoff/xtc_top
 step flat_compare_cases make --no-print-directory test-flat-compare TOP_OUT=build/signoff/xtc_top
+step sram_paths_routed make --no-print-directory sram-paths OUTLINE_ODB="$(pwd)/$top_results/6_final.odb" \
+  SRAM_PARASITICS="$(pwd)/build/signoff/xtc_top/parasitics"
 
 # Collect the top's release run
 if [ "$release" = 1 ]; then

@@ -1,7 +1,8 @@
 # Slack of each SRAM's address and enables, write data and read data, and the tile clock pins'
 # arrival, on one database of the top
 #
-# SRAM_ODB: the database; SRAM_PARASITICS: placement, global_routing or a SPEF file
+# SRAM_ODB: the database; SRAM_PARASITICS: placement, global_routing or a folder with one SPEF a
+# corner (slow_*.spef, fast_*.spef), such as sign-off's parasitics folder
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,10 +16,17 @@ if {$parasitics eq "placement"} {
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion
   estimate_parasitics -global_routing
-} else {
+} elseif {[file isdirectory $parasitics]} {
+  # Sign-off's extraction, one SPEF a corner
   foreach corner {slow fast} {
-    read_spef -corner $corner $parasitics
+    set spef [glob -nocomplain $parasitics/${corner}_*.spef]
+    if {[llength $spef] != 1} {
+      utl::error FLW 971 "Expected one ${corner} SPEF in $parasitics, found [llength $spef]."
+    }
+    read_spef -corner $corner [lindex $spef 0]
   }
+} else {
+  utl::error FLW 972 "SRAM_PARASITICS is $parasitics: placement, global_routing or a folder of SPEF files."
 }
 set propagated [expr {[info exists ::env(SRAM_PROPAGATED)] && $::env(SRAM_PROPAGATED)}]
 if {$propagated} {

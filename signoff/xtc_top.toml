@@ -30,15 +30,12 @@ sources.VDD = [
   ["TopMetal2", 12.08, 841.34],
   ["TopMetal2", 12.08, 921.34],
   ["TopMetal2", 12.08, 1001.34],
-  ["TopMetal2", 12.08, 1081.34],
-  ["TopMetal2", 12.08, 1161.34],
+  ["TopMetal2", 5200.24, 1081.34],
+  ["TopMetal2", 5200.24, 1161.34],
   ["TopMetal2", 5200.24, 1241.34],
   ["TopMetal2", 5200.24, 1321.34],
   ["TopMetal2", 5200.24, 1401.34],
   ["TopMetal2", 5200.24, 1481.34],
-  ["TopMetal2", 5200.24, 1561.34],
-  ["TopMetal2", 5200.24, 1641.34],
-  ["TopMetal2", 5200.24, 1721.34],
 ]
 sources.VSS = [
   ["TopMetal2", 12.08, 31.34],
@@ -54,16 +51,12 @@ sources.VSS = [
   ["TopMetal2", 12.08, 831.34],
   ["TopMetal2", 12.08, 911.34],
   ["TopMetal2", 12.08, 991.34],
-  ["TopMetal2", 12.08, 1071.34],
-  ["TopMetal2", 12.08, 1151.34],
+  ["TopMetal2", 5200.24, 1071.34],
+  ["TopMetal2", 5200.24, 1151.34],
   ["TopMetal2", 5200.24, 1231.34],
   ["TopMetal2", 5200.24, 1311.34],
   ["TopMetal2", 5200.24, 1391.34],
   ["TopMetal2", 5200.24, 1471.34],
-  ["TopMetal2", 5200.24, 1551.34],
-  ["TopMetal2", 5200.24, 1631.34],
-  ["TopMetal2", 5200.24, 1711.34],
-  ["TopMetal2", 5200.24, 1791.34],
 ]
 
 [files]

@@ -255,6 +255,57 @@ foreach sram [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
 }
 puts "ECO: $sram_buffers SRAM inputs buffered"
 
+# Upsize the gates that drive an extracted net past their slew or capacitance limit
+# SRAM 0's write data leaves the band for its registers in the channel over SRAM 1. One 1x gate in
+# the band drove a net that the detailed router took round SRAM 1: 324 fF against the gate's
+# 300 fF limit, and 3.1 ns edges at the channel's inverter against 2.5 ns (sign-off, slow
+# corner), which repair at global route had not foreseen. The next drive strength of the same
+# gate, in the same place, drives such a net within its limits, and adds no stage.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set limit_report [sta::redirect_string_end]
+set limit_drivers {}
+foreach line [split $limit_report "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} {
+    continue
+  }
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin_name]} {
+    utl::error FLW 981 "Unread line of the limit report: $line"
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "ECO: $pin_name over its limit is a port, left to the port buffers"
+    continue
+  }
+  set driver [eco_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "NULL"} {
+    utl::error FLW 982 "No driver for $pin_name, which is over its limit."
+  }
+  dict set limit_drivers [[$driver getInst] getName] $pin_name
+}
+set limit_upsized 0
+dict for {name pin_name} $limit_drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)([0-9]+)$} $master -> family strength]} {
+    utl::error FLW 983 "$name ($master) drives $pin_name over its limit and has no larger drive."
+  }
+  set larger ""
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $strength && [set found [[ord::get_db] findMaster $family$candidate]] ne "NULL"} {
+      set larger $found
+      break
+    }
+  }
+  if {$larger eq ""} {
+    utl::error FLW 984 "$name ($master) drives $pin_name over its limit and has no larger drive."
+  }
+  $inst swapMaster $larger
+  puts "ECO: $name upsized from $master to [$larger getName], for $pin_name"
+  incr limit_upsized
+}
+puts "ECO: $limit_upsized gates upsized for their limits"
+
 # Repair hold at both corners against the extracted wires
 # New nets here have no parasitics, since the database's extraction covers only the old ones.
 # Hold buffers sit beside their loads on short nets, so this holds for them; repair of slew, load
