@@ -95,6 +95,90 @@ estimate_parasitics -placement
 puts "Clock: $split buffers split nets over a fanout of $fanout_limit"
 xtc_report_groups "after the split"
 
+# Rebuild the tree builder's delay chain at the clock root from 2x buffers
+# To let the top's registers arrive with the tile registers, the tree builder delays the whole
+# register tree behind a chain of 19 sg13g2_buf_16 from the clk pin, each driving only the next.
+# On the workload that chain took about 0.44 mW (sign-off of run outline_1_1). A 2x buffer gives a
+# stage of about the same delay at a fraction of the power. The chain's cells become
+# sg13g2_buf_2, and cells come off its end, or go on, until its delay at the slow corner lies
+# within one stage below the tree builder's. Every register is behind the chain, so their skew
+# does not change, and the steps below measure the arrivals anew.
+set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+set chain {}
+set net [[$block findBTerm clk] getNet]
+while {1} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
+      lappend next [$iterm getInst]
+    }
+  }
+  if {[llength $next] != 1} {
+    break
+  }
+  set inst [lindex $next 0]
+  lappend chain $inst
+  set net [[$inst findITerm X] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
+    break
+  }
+}
+proc xtc_chain_delay {chain} {
+  return [get_property [get_pins [string map {\\ {}} [[lindex $chain end] getName]]/X] arrival_max_rise]
+}
+if {[llength $chain] >= 2} {
+  set before [xtc_chain_delay $chain]
+  set cells_before [llength $chain]
+  foreach inst $chain {
+    $inst swapMaster $chain_master
+  }
+  estimate_parasitics -placement
+  set after [xtc_chain_delay $chain]
+  set stage [expr {$after / [llength $chain]}]
+  # Too slow: join the last cell's input to its load and take the cell out
+  while {$after > $before && [llength $chain] > 1} {
+    set last [lindex $chain end]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    set chain [lrange $chain 0 end-1]
+    estimate_parasitics -placement
+    set after [xtc_chain_delay $chain]
+  }
+  # Too fast by more than a stage: add cells at the end
+  set added 0
+  while {$after < $before - $stage && $added < 20} {
+    set last [lindex $chain end]
+    lassign [$last getLocation] x y
+    set name clk_chain_$added
+    insert_buffer -net [[[$last findITerm X] getNet] getName] -buffer_cell sg13g2_buf_2 \
+      -buffer_name $name -net_name $name \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron]) - 4.0}]]
+    lappend chain [$block findInst $name]
+    incr added
+    estimate_parasitics -placement
+    set after [xtc_chain_delay $chain]
+  }
+  puts [format "Clock: root delay chain of %d sg13g2_buf_16, %.3f ns, now %d sg13g2_buf_2, %.3f ns" \
+    $cells_before $before [llength $chain] $after]
+} else {
+  utl::error FLW 942 "No delay chain of the tree builder at the clk pin ([llength $chain] cells)."
+}
+xtc_report_groups "after the root chain"
+
 # Delay the configuration clock to arrive with the tile registers
 # cfg_clk has 75 registers near its pin, so its own tree is three levels deep and arrives about
 # 2.4 ns ahead of the tile registers. Delay cells go in ahead of its root, one at a time, until the
