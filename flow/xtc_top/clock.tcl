@@ -52,7 +52,9 @@ xtc_report_groups "after the tree"
 # Split the clock nets that drive more than eight loads
 # Where a gated branch's registers sit close together, the tree builder drops the middle levels
 # and its root buffer drove up to 32 buffers, over the cells' fanout limit of 8. Each group of
-# eight loads, taken in order along x, gets a buffer at its centre.
+# eight loads, taken in order along x, gets a buffer at its centre. A group lies within a few tens
+# of um, so a 4x buffer drives it: the 34 sg13g2_buf_16 of run outline_1_1 took 0.69 mW on the
+# workload.
 set fanout_limit 8
 set split 0
 foreach net [$block getNets] {
@@ -86,7 +88,7 @@ foreach net [$block getNets] {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {$x_sum / double([llength $group]) / $dbu}]
     set y [expr {$y_sum / double([llength $group]) / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
       -buffer_name clk_split_$split -net_name clk_split_$split -location [list $x $y]
     incr split
   }
