@@ -16,40 +16,43 @@ Outline and floorplan
 
 The macro is a rectangle with a notch at its northwest corner, where the receiver PHY sits. The
 notch holds no cell, wire or strap of the macro on any layer. The tiles are placed unrotated in a
-row along the south edge, with a strip of top-level logic outside tiles 0 and 5, and the SRAMs sit
-above them across the band of top-level registers. Coordinates are in um from the macro's origin
-at its southwest corner.
+row along the south edge, with a strip of top-level logic outside tiles 0 and 5, under a band of
+top-level registers. SRAMs 1 to 5 sit in a row on the band east of the notch, and SRAM 0 above
+SRAM 1, with the configuration block east of it under the AXI4-Lite pins. Coordinates are in um
+from the macro's origin at its southwest corner.
 
-.. list-table:: Floorplan figures (run ``release_1_0_1``, measured on the final top database)
+.. list-table:: Floorplan figures (run ``release_1_1``, measured on the final top database)
    :header-rows: 1
    :widths: 36 64
 
    * - item
      - value
    * - outline (LEF ``SIZE``)
-     - 5212.32 x 1803.06
+     - 5212.32 x 1508.22
    * - notch
-     - x from 0 to 1042.56, y from 1202.04 to the north edge
+     - x from 0 to 1042.56, y from 1005.48 to the north edge
    * - tile size
      - 828.96 square
    * - tile pitch
      - 848.64, tile 0 from x = 70.08, tile 5 to x = 5142.24, channels of 19.68
    * - tile row
      - y from 11.34 to 840.30
-   * - SRAM row
-     - y from 990.36 to 1181.70
+   * - SRAM row A (SRAMs 1 to 5)
+     - y from 990.36 to 1181.70; x from 1112.64, 1917.12, 2721.60, 3526.08 and 4335.36
+   * - SRAM 0
+     - x from 1112.64 to 1897.12, y from 1304.10 to 1495.44
    * - west and east pins
-     - y from 850.08 to 1172.64
+     - y from 658.56 to 981.12
    * - north pins, configuration group
-     - x from 1655.04 to 1860.48
+     - x from 1964.16 to 2169.60
    * - north pins, core group
-     - x from 2592.00 to 2620.80
+     - x from 2697.60 to 2726.40
    * - supply straps
-     - 22 of ``VDD`` and 23 of ``VSS``
+     - 19 of ``VDD`` and 19 of ``VSS``
    * - supply straps across the whole width
-     - y from 29.34 to 1163.34, x from 10.08 to 5202.24
+     - y from 31.34 to 1001.34, x from 10.08 to 5202.24
    * - supply straps above the notch's lower edge
-     - y from 1229.34 to 1793.34, x from 1044.56 to 5202.24
+     - y from 1071.34 to 1481.34, x from 1044.56 to 5202.24
 
 The LEF keeps ``SIZE`` as the bounding box and declares the L, the outline less the notch, as one
 polygon on the ``OVERLAP`` layer, so that a placer takes the notch as free. It obstructs Metal1 to
@@ -83,12 +86,12 @@ gives the layer, position, width and partner of each one.
    * - north
      - Metal4
      - 1.92
-     - configuration group: ``axi_*``, ``cfg_clk``, ``cfg_rst_n``, over the first SRAM gap east of
-       the notch
+     - configuration group: ``axi_*``, ``cfg_clk``, ``cfg_rst_n``, 20 to 320 um east of SRAM 0
    * - north
      - Metal4
      - 9.6
-     - core group: ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, over the middle of the tile row
+     - core group: ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, over the gap between SRAMs 2
+       and 3
 
 Bit ``i`` of ``pix_in_data`` sits at the same height as bit ``i`` of ``pix_out_data``, and
 ``scan_in[i]`` at the height of ``scan_out[i]``.
@@ -137,8 +140,8 @@ heights. The straps above the notch's lower edge start east of the notch and can
 at the east edge. A TopMetal2 line of the chip that is wider than 5 um needs 5 um of spacing to
 the macro's straps where they run side by side for 50 um or more.
 
-The top's sign-off feeds the straps only where you can join them: 15 ``VDD`` and 15 ``VSS``
-straps below the notch at their west ends, and 7 ``VDD`` and 8 ``VSS`` straps above its lower edge
+The top's sign-off feeds the straps only where you can join them: 13 ``VDD`` and 13 ``VSS``
+straps below the notch at their west ends, and 6 ``VDD`` and 6 ``VSS`` straps above its lower edge
 at their east ends (``make supply-sources`` lists the points from the final database). The drop
 along the straps is then part of the figure. The tile is fed over its Metal5 pins.
 

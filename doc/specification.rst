@@ -566,7 +566,10 @@ of one register per 200 um2. A 4x buffer drives each cluster, the inner levels t
 and each root a 16x buffer, with a buffer at least every 100 um of trunk. The branches are balanced
 without dummy loads. The top's tree keeps the tree builder's own sizes and dummy loads, because
 its gated branches spread over the 5 mm band and, sized by level, they came apart by up to
-0.99 ns through the hierarchy. The
+0.99 ns through the hierarchy. Two parts of it are rebuilt for power, since release 1.1's top
+otherwise missed its power goal: the tree builder's delay chain at the ``clk`` pin, which delays
+every top register alike, is rebuilt from 2x buffers to within one stage of its delay, and the
+buffers that split clock nets over a fanout of eight are 8x buffers. The
 top's tree reaches the six tile clock pins within 1.9 ns and within 0.2 ns of each other, so a
 register inside a tile sees at most 4.6 ns and the hierarchy's skew stays within 0.8 ns. The top's
 own registers and the ``cfg_clk`` tree are built to arrive with the tile registers, at the

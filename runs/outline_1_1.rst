@@ -203,19 +203,57 @@ about 110 wires, and it stays within capacity. The band reads as in release 1.0.
 Detailed routing
 ----------------
 
-Detailed routing of the top took 21.4 minutes against 6.1 in release 1.0. One worker of its
-fourth pass ran alone for about 14 minutes before the violations fell from 27 to 2; the pass after
-it ended at none. Which region that worker held is not in the router's log, so the slow spot is
-not located. The ECO's own routing then ended with no violation.
+Detailed routing of the first top took 21.4 minutes against 6.1 in release 1.0: one worker of its
+fourth pass ran alone for about 14 minutes before the violations fell from 27 to 2, and the pass
+after it ended at none. On the second top (the clock changes below) the same pass held one worker
+for about 45 minutes, and routing took 53.4 minutes, again ending at none. A separate run of the
+router's first four passes on that top's global route (4 threads, the same violation counts, 6,632,
+725, 502 and 32, as on 8) wrote the 32 violations left for that pass: all are Metal3 spacing at
+the west pins ``pix_in_data[104]`` to ``pix_in_data[117]`` (y = 833 to 855 um), within 1 um of the
+die edge, where the pins below the band's lower edge (840.30 um) turn north into the west strip
+and those above it run straight east into the band. The west strip's gcells reach 100% in the
+congestion map. The pins keep the plan's 1.68 um pitch, so the slow pass stands; it costs time,
+not violations.
 
 Electrical limits after routing
 -------------------------------
 
-Sign-off on the routed top (``--only`` without DRC) passed slack in both modes at every corner,
-but failed electrical: one 1x NAND gate in the band, ``_2290_``, drove a bit of SRAM 0's write
-data to an inverter in the channel, and the router took the net round SRAM 1: 323.7 fF against
-the gate's 300 fF limit, and 3.127 ns edges at the inverter against 2.507 ns. The flow's final
-report showed the same three pins over the slew limit. Repair at global route had not foreseen
-the detour. The ECO now reads the limit report at the slow corner and gives each gate that drives
-such a net the next drive strength of the same gate, in place (``flow/xtc_top/eco.tcl``). The
-rebuilt ECO's figures are in the release record.
+Sign-off on the first routed top (``--only`` without DRC) passed slack in both modes at every
+corner, but failed electrical: one 1x NAND gate in the band, ``_2290_``, drove a bit of SRAM 0's
+write data to an inverter in the channel, and the router took the net round SRAM 1: 323.7 fF
+against the gate's 300 fF limit, and 3.127 ns edges at the inverter against 2.507 ns. The flow's
+final report showed the same three pins over the slew limit. Repair at global route had not
+foreseen the detour. The ECO now reads the limit report at the slow corner and gives each gate
+that drives such a net the next drive strength of the same gate, in place (``flow/xtc_top/eco.tcl``);
+on that top it upsized ``_2290_`` to ``sg13g2_nand2_2``.
+
+Power
+-----
+
+The same sign-off read 104.547 mW on the workload, over the goal of 104.3 mW (release 1.0.1:
+103.514 mW). Sign-off's power of each instance, summed by name, gave the rise: the tree builder's
+delay buffers (all ``sg13g2_buf_16``) +0.661 mW (112 against 76), repair buffers on long wires
++0.466 mW (336 against 223), the flow's clock split and lift buffers +0.235 mW, less 0.489 mW of
+clock tree buffers; switching power rose by 0.742 mW with 10.8% more wire (2,331 mm against
+2,105 mm). Two parts of the top's tree were then rebuilt (``flow/xtc_top/clock.tcl``):
+
+- The tree builder delays the whole register tree behind a chain of 19 ``sg13g2_buf_16`` from the
+  ``clk`` pin, each driving only the next, which took 0.377 mW. It is now 15 ``sg13g2_buf_2``,
+  2.118 ns against 2.183 ns at placement, within one stage below. Every top register is behind
+  it, so their skew does not change.
+- The 34 buffers that split clock nets over a fanout of eight were ``sg13g2_buf_16`` (0.694 mW).
+  With ``sg13g2_buf_4`` the top's registers came 0.12 ns later on average and up to 0.25 ns
+  (``cfg_clk`` 0.24 ns), too far from the tile registers; with ``sg13g2_buf_8`` they came
+  0.03 ns later on average (``cfg_clk`` 0.07 ns), which the flow keeps.
+
+The second routed top then read 104.13 mW on the same sign-off.
+
+Hold after the ECO
+------------------
+
+The same sign-off of the second top failed hold at the fast corner by 3.8 ps on one path,
+``u_beat_sequencer.next_index[8]`` to ``u_beat_sequencer.skid[12]``, in both modes; the flow's own
+final report found it at -0.01 ns. The ECO had given every hold path 0.08 ns or more on its
+estimates, but it had moved the launching leaf buffer ``clkbuf_4_12__f_clk_regs`` to its registers,
+and its nets were timed on global-route estimates. The ECO now extracts its routed database as
+the final report does, repairs hold again to a margin of 0.03 ns and routes what changed.

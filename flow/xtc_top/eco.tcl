@@ -7,6 +7,7 @@ dict set targets eco_clock_slew_ns 0.16
 dict set targets eco_tile_pin_window_ns 0.05
 dict set targets eco_tile_pin_stage_ns 0.125
 dict set targets eco_hold_margin_ns 0.08
+dict set targets eco_round2_hold_margin_ns 0.03
 dict set targets eco_sram_slew_ns 0.5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -314,44 +315,86 @@ repair_timing -hold -hold_margin [dict get $targets eco_hold_margin_ns] -repair_
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Legalize the new, resized and moved cells alone
-set fixed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name]
-      && [dict get $masters $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+# Legalize the new, resized and moved cells alone, take the old wires off every net whose pins
+# changed or moved, and route those nets again
+proc eco_commit {masters signatures label} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]
+        && [dict get $masters $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
   }
-}
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# Take the old wires off every net whose pins changed or moved, and route those nets again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
+  set rerouted 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+      }
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_net_signature $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [eco_net_signature $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO: $rerouted nets lose their wires"
-global_route -end_incremental
-global_connect
-set arguments [list -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt]
-detailed_route {*}$arguments
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  puts "ECO: $rerouted nets lose their wires, $unrouted nets have none ($label)"
+  global_route -end_incremental
+  global_connect
+  set arguments [list -verbose 1 -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt]
   detailed_route {*}$arguments
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$arguments
+  }
 }
+eco_commit $masters $signatures "first round"
+
+# Repair hold once more on the extraction of the ECO's own routing
+# The edits above are timed on estimates for the nets that they touch. In the second routed top
+# of run outline_1_1 the ECO's estimate gave every hold path 0.08 ns or more, but once routed, the
+# flow's final report and sign-off found a sequencer path at -0.010 and -0.004 ns at the fast
+# corner, whose launching leaf clock buffer the ECO had moved to its registers. So the routed
+# database is extracted as in the final report, hold is repaired again to a smaller margin, and
+# what changed is routed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco_round1.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_round1.spef
+}
+puts "ECO: after the first round, on its extraction"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [eco_net_signature $net]
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin [dict get $targets eco_round2_hold_margin_ns] -repair_tns 100
+report_worst_slack -min -digits 3
+eco_commit $masters $signatures "second round"
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 
 # Fill and hand the database to the final report
