@@ -502,6 +502,10 @@ The SRAMs stand in two rows, all unrotated, so that their pins on their bottom e
 - Row B east of SRAM 0 holds the configuration block and the coefficient loader, under the
   AXI4-Lite pins.
 
+Release 1.1 holds the top to at most 7.9 mm2, and its power on the workload to at most 104.3 mW,
+release 1.0's 103.3 mW plus 1 mW for SRAM 0's longer wires (design review DR18); both are goals of
+the top's sign-off.
+
 The notch is a fifth of the width and a third of the height. On rows of 3.78 um the die's height
 is then 11.34 ``n`` um and the notch's lower edge 7.56 ``n`` um. Since the notch only has to
 clear the band, the edge must lie at least 15 um over the band's top (990.36 um), which gives

@@ -69,7 +69,7 @@ SRAM paths
 ``make sram-paths`` reports the worst slack into each SRAM's address and enables, into its write
 data, and from its read data. Setup is at the slow corner, hold at the fast corner. SRAM 0 is
 ``g_tile[0]``. At placement the clocks are ideal; at global route they are propagated through the
-built tree; the routed figures use sign-off's extraction of the routed top before the ECO.
+built tree; the routed figures use sign-off's extraction of the routed top after its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -104,15 +104,21 @@ built tree; the routed figures use sign-off's extraction of the routed top befor
      - 1.372
      - 0.353
      - 0.059
-   * - release 1.1, routed and extracted
+   * - release 1.1, first routed top, extracted
      - 3.421
      - 6.879
      - 1.358
      - 0.364
      - 0.083
+   * - release 1.1, third routed top (the release's layout), extracted
+     - 3.415
+     - 6.825
+     - 1.260
+     - 0.410
+     - 0.085
 
 The address and enables, driven without a register from the band's east end, lose 0.43 ns at
-placement against release 1.0 and keep 3.3 ns or more at every step. The read path, which binds at
+placement against release 1.0 and keep 3.1 ns or more at every step. The read path, which binds at
 every SRAM, keeps its slack, since the read stays beside the SRAM. Across the six SRAMs the worst
 read slack at global route is 1.065 ns (SRAM 2), against 0.954 ns in release 1.0.
 
@@ -257,3 +263,50 @@ final report found it at -0.01 ns. The ECO had given every hold path 0.08 ns or 
 estimates, but it had moved the launching leaf buffer ``clkbuf_4_12__f_clk_regs`` to its registers,
 and its nets were timed on global-route estimates. The ECO now extracts its routed database as
 the final report does, repairs hold again to a margin of 0.03 ns and routes what changed.
+
+The third top
+-------------
+
+With the clock changes and the ECO's second hold round, the third routed top was signed off in
+the working tree without DRC (every other check of the top passed) and its own checks run
+(``make xtc_top-clock CLOCK_SOURCE=6_final``, ``xtc_top-check``, ``xtc_top-check_final``,
+``scan-flush``, ``reset-sim``, ``check-topmetal2``, ``count-diodes``, ``congestion-map``,
+``sram-paths``, all passed). It is the layout that the release run rebuilds from a clean
+checkout; the release record gives that run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed top
+     - third routed top
+   * - power on the workload
+     - 104.547 mW
+     - 104.128 mW (clock 10.866 mW)
+   * - setup, hold (top, Liberty views of the tile)
+     - +0.141 ns, +0.041 ns
+     - +0.445 ns, +0.051 ns
+   * - wire length
+     - 2,331 mm
+     - 2,297 mm
+   * - latest tile clock pin and spread (slow)
+     - 1.283 ns, 0.084 ns
+     - 1.336 ns, 0.103 ns
+   * - hierarchy insertion and skew (slow)
+     - 2.912 ns, 0.443 ns
+     - 2.989 ns, 0.549 ns
+   * - hierarchy insertion and skew (fast)
+     - 1.414 ns, 0.285 ns
+     - 1.458 ns, 0.417 ns
+   * - static drop at the strap ends, VDD and VSS
+     - not run
+     - 1.274% and 1.285% (15.3 and 15.4 mV, tile 3)
+   * - diodes in the top
+     - not counted
+     - 732 (556 beside gates that tiles drive, 176 from antenna repair)
+   * - top cells over the core less macros and notch
+     - 11.93%
+     - 11.88%
+
+The congestion map of the third top's global route read as the first's: band 79.6% mean, column
+93.4%, channel 59.4% (at most 88.9%), west strip 75.7%, no overflow.

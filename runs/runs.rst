@@ -203,3 +203,19 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (kit deck with extra rules)
      - 260,677 (top), 377,595 (tile)
+   * - ``outline_1_1`` (first top)
+     - release 1.1 outline, top to GDS through its ECO, sign-off without DRC
+     - +0.141 (top)
+     - 0.00
+     - +0.041 (top)
+     - 0
+     - 0 (kit deck with extra rules, separate run)
+     - 260,406 (top); failed electrical (one gate at 324 fF) and the 104.3 mW power goal (104.547 mW)
+   * - ``outline_1_1`` (third top)
+     - root delay chain and clock splits on smaller buffers, ECO with limit upsizing and a second hold round, sign-off without DRC
+     - +0.445 (top)
+     - 0.00
+     - +0.051 (top)
+     - 0
+     - not run
+     - 259,281 (top); power 104.128 mW
