@@ -271,8 +271,9 @@ With the clock changes and the ECO's second hold round, the third routed top was
 the working tree without DRC (every other check of the top passed) and its own checks run
 (``make xtc_top-clock CLOCK_SOURCE=6_final``, ``xtc_top-check``, ``xtc_top-check_final``,
 ``scan-flush``, ``reset-sim``, ``check-topmetal2``, ``count-diodes``, ``congestion-map``,
-``sram-paths``, all passed). It is the layout that the release run rebuilds from a clean
-checkout; the release record gives that run's figures.
+``sram-paths``, all passed). Its DRC ran apart (``signoff run --only drc``, the kit's deck with
+its extra rules, 2,498 s) and passed, as the first top's had (2,520 s). It is the layout that the
+release run rebuilds from a clean checkout; the release record gives that run's figures.
 
 .. list-table::
    :header-rows: 1
