@@ -78,6 +78,39 @@ def narrow_notch(text, step):
     return text.replace(line, f"     POLYGON  {' '.join(f'{value:g}' for value in narrowed)} ;\n")
 
 
+def notch_of_lef(text):
+    """Die size and the notch's width and height from the OVERLAP polygon of an undamaged LEF."""
+    _, values = overlap_line(text)
+    width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
+    xs = values[0::2]
+    ys = values[1::2]
+    inner_x = [x for x in xs if x not in (min(xs), max(xs))]
+    inner_y = [y for y in ys if y not in (min(ys), max(ys))]
+    if len(set(inner_x)) != 1 or len(set(inner_y)) != 1:
+        raise CaseError("the expectation found no notch corner in the OVERLAP polygon")
+    return width, height, inner_x[0], height - inner_y[0]
+
+
+def lef_rect(text, name):
+    rect = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", lef_pin(text, name))
+    return [float(value) for value in rect.groups()]
+
+
+def expect_narrowed_notch(views, step):
+    """The FAIL line for a notch narrowed by step um, in the figures of the undamaged LEF."""
+    width, height, notch_width, notch_height = notch_of_lef(views["lef"])
+    return re.escape(f"FAIL overlap: the notch in OVERLAP is {notch_width - step:.3f} x {notch_height:.3f} um, "
+                     f"and 1/5 of the width by 1/3 of the height is {width / 5:.3f} x {height / 3:.3f} um, "
+                     f"within 0.480 x 3.780 um") + "$"
+
+
+def expect_pin_in_notch(views, name, dx):
+    """The FAIL line for a pin moved dx um into the notch, in the figures of the undamaged LEF."""
+    x0, y0, x1, y1 = lef_rect(views["lef"], name)
+    return re.escape(f"FAIL notch: pin {name} on Metal4 lies in the notch "
+                     f"({x0 + dx:.3f} {y0:.3f} {x1 + dx:.3f} {y1:.3f})") + "$"
+
+
 def edit_pin_row(text, name, column, change):
     row = pin_row(text, name)
     fields = row.split(",")
@@ -93,7 +126,8 @@ def widen_lef_pin(text, name):
     return text.replace(block, widened)
 
 
-# Each case: macro, name, damage of each view, a pattern of the FAIL line that must appear
+# Each case: macro, name, damage of each view, a pattern of the FAIL line that must appear (or a
+# function of the undamaged views that gives it, where the line carries the outline's figures)
 CASES = [
     ("xtc_tile", "pin_removed_from_lef",
      {"lef": lambda text: re.sub(r"  PIN coef_out\[7\]\n.*?  END coef_out\[7\]\n", "", text, flags=re.S)},
@@ -131,8 +165,7 @@ CASES = [
      r"FAIL overlap: OVERLAP covers the whole outline and leaves no notch$"),
     ("xtc_top", "overlap_notch_narrowed",
      {"lef": lambda text: narrow_notch(text, 4.8)},
-     r"FAIL overlap: the notch in OVERLAP is 1037\.760 x 601\.020 um, and 1/5 of the width by 1/3 of the "
-     r"height is 1042\.464 x 601\.020 um, within 0\.480 x 3\.780 um$"),
+     lambda views: expect_narrowed_notch(views, 4.8)),
     ("xtc_top", "obstruction_in_notch",
      {"lef": lambda text: replace(text, r"^(    LAYER Metal5 ;\n)", r"\1     RECT  500 1300 600 1400 ;\n",
                                   "Metal5 obstruction", re.M)},
@@ -140,7 +173,7 @@ CASES = [
     ("xtc_top", "pin_in_notch",
      {"lef": lambda text: move_lef_pin(text, "axi_araddr[0]", -1000, 0),
       "pins": lambda text: edit_pin_row(text, "axi_araddr[0]", 4, lambda x: f"{float(x) - 1000:.3f}")},
-     r"FAIL notch: pin axi_araddr\[0\] on Metal4 lies in the notch \(654\.920 1802\.260 655\.160 1803\.060\)$"),
+     lambda views: expect_pin_in_notch(views, "axi_araddr[0]", -1000)),
     ("xtc_top", "input_without_gate_area",
      {"lef": lambda text: edit_lef_pin(text, "rst_n", r"^ *ANTENNAMODEL .*\n *ANTENNAGATEAREA .*\n", "",
                                        "gate area")},
@@ -221,6 +254,13 @@ def main():
             print(f"[case] {name}: cannot be set up, {error}")
             failed += 1
             continue
+        if callable(expected):
+            try:
+                expected = expected(originals[macro])
+            except CaseError as error:
+                print(f"[case] {name}: cannot be set up, {error}")
+                failed += 1
+                continue
         status, output = run_check(args, folder, macro)
         lines = [line for line in output.splitlines() if line.startswith("FAIL")]
         print(f"[case] {macro} {name}, expecting '{expected}'")
