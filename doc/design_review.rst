@@ -161,10 +161,11 @@ reading of the plan, and rows DR15 to DR18 from the review of the derivative out
        near 1,112.56 um and the path is about 1.4 mm.
      - Global route of the new top with no overflow, its congestion map in the run record, and
        slow-corner setup and fast-corner hold on SRAM 0's paths after routing.
-     - passes in run ``outline_1_1``: global route ended with no overflow, the column's gcells at a
-       mean of 93% and at most 100% of capacity; after routing, SRAM 0's address and enables, write
-       data and read data met slow-corner setup by 3.421, 6.879 and 1.358 ns and fast-corner hold
-       by 0.364 ns (address) and 0.083 ns (write data)
+     - passes in run ``release_1_1``: global route ended with no overflow, the column's
+       gcells at a mean of 93.4% and at most 100% of capacity (``runs/outline_1_1.rst``); on the
+       extracted top, SRAM 0's address and enables, write data and read data met slow-corner
+       setup by 3.415, 6.825 and 1.260 ns and fast-corner hold by 0.410 ns (address) and 0.085 ns
+       (write data)
    * - DR16
      - The notch is a third of the height on 3.78 um rows, so height is 11.34 n um. A 150 um band
        with 20 um of clearance lands on n = 134, 7.920 mm2, over the 7.9 mm2 goal.
@@ -172,8 +173,9 @@ reading of the plan, and rows DR15 to DR18 from the review of the derivative out
      - 15 um of clearance or a 145 um band under the notch, n = 133, 1,508.22 um, 7.861 mm2.
      - ``signoff`` goal on ``die_area_um2`` in the top's configuration, and the floorplan check
        of the notch's proportions.
-     - met in run ``outline_1_1``: die 5212.32 x 1508.22 um, 7,861,325 um2, and the floorplan check
-       finds the notch 1042.56 x 502.74 um, a fifth of the width and a third of the height
+     - met in run ``release_1_1``: ``die_area_um2`` 7,861,325 against the goal of at most
+       7,900,000, and the floorplan check finds the notch 1042.56 x 502.74 um, a fifth of the
+       width and a third of the height
    * - DR17
      - The top's floorplan check divides every cell and macro by the core. On the smaller core the
        tiles and SRAMs alone take 64.6%, and 68.0% with the top's cells, over the check's 60%.
@@ -181,15 +183,16 @@ reading of the plan, and rows DR15 to DR18 from the review of the derivative out
      - The check divides by the core less the macros and the notch.
      - The floorplan check on the placed and final top in CI and in ``make signoff``, with a
        failing case.
-     - passes in run ``outline_1_1``: the top's cells fill 8.91% (placed) and 11.93% (final) of the
-       core less the macros and the notch, at most 25%; the case that adds 400,000 um2 of cells
-       fails it at 27.24%, and the case that raises the die fails the notch's proportions
+     - passes in run ``release_1_1`` and in CI: the top's cells fill 8.91% (placed) and 11.88%
+       (final) of the core less the macros and the notch, at most 25%; the case that adds
+       400,000 um2 of cells fails it at 27.24%, and the case that raises the die fails the
+       notch's proportions
    * - DR18
      - The goal asked for no rise in the top's power, but the removed area held only straps,
        while tile 0's SRAM wires grow by about 1.5 mm each (an estimated 0.35 to 0.6 mW more).
      - low
      - Top power on the workload at most 1 mW over release 1.0's 103.3 mW.
      - ``signoff`` power on the workload in the release run, against the top's own goal.
-     - first routed top read 104.55 mW in run ``outline_1_1``, over the goal: the tree builder's
-       delay chain at the clk pin and the clock net splits, all 16x buffers, now use 2x and 8x
-       buffers; the release run gives the figure against the goal
+     - met in run ``release_1_1``: 104.128 mW against the goal of at most 104.3 mW (release
+       1.0.1: 103.514 mW). The first routed top read 104.547 mW; the tree builder's delay chain
+       at the clk pin and the clock net splits then moved from 16x to 2x and 8x buffers

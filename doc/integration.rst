@@ -7,7 +7,7 @@ holds six hardened tiles (``xtc_tile``) along its south edge with six 512x64 SRA
 function, ports and registers are in the Pollux-XTC specification and the Pollux-XTC interface
 description. This guide covers what you need to place, power, clock, reset and test the macro.
 
-Every figure here comes from run ``release_1_0_1`` (commit ``e1d3a5a``, a clean-checkout
+Every figure here comes from run ``release_1_1`` (commit ``0326b79``, a clean-checkout
 ``make signoff``) unless a table names another source. The figures that follow from the outline
 are kept in the floorplan table below.
 
@@ -114,17 +114,17 @@ let your antenna check count the macro's side of every net that crosses its edge
      - 264
      - 0.1092
      - 0.1807
-     - 2.9016 (``clk``)
+     - 2.2646 (``scan_mode``)
    * - diode diffusion on inputs
-     - 146
+     - 144
      - 2.0154
      - 2.0154
-     - 16.1232 (``scan_mode``)
+     - 10.0770 (``scan_mode``)
    * - diffusion on outputs
      - 234
      - 0.6772
      - 1.4136
-     - 3.4290
+     - 2.8272 (``scan_out[8]``)
 
 Supplies
 --------
@@ -153,16 +153,16 @@ along the straps is then part of the figure. The tile is fed over its Metal5 pin
      - tile, at most 1%
      - worst point in the top
    * - ``VDD``
-     - 1.112% (13.3 mV)
+     - 1.274% (15.3 mV)
      - 0.075%
      - tile 3, (3030.48, 438.48)
    * - ``VSS``
-     - 1.107% (13.3 mV)
+     - 1.285% (15.4 mV)
      - 0.115%
      - tile 3, (3030.48, 413.28)
 
-The drops of the two levels add, so a tile register sees at most 1.23% on either rail. Your own
-grid's drop up to the strap ends comes on top of this.
+The drops of the two levels add, so a tile register sees at most 1.35% on ``VDD`` and 1.40% on
+``VSS``. Your own grid's drop up to the strap ends comes on top of this.
 
 Clocks
 ------
@@ -205,20 +205,20 @@ arrival window, 0.3 ns.
      - slow: min, mean, max (ns)
      - fast: min, mean, max (ns)
    * - tile clock pins
-     - 1.274, 1.334, 1.396
-     - 0.580, 0.630, 0.683
+     - 1.234, 1.270, 1.336
+     - 0.563, 0.623, 0.661
    * - tile registers (pin plus the tile's own)
-     - 2.544, 2.824, 2.981
-     - 1.136, 1.282, 1.381
+     - 2.504, 2.760, 2.921
+     - 1.119, 1.275, 1.359
    * - top registers on ``clk``
-     - 2.505, 2.859, 3.080
-     - 1.132, 1.309, 1.422
+     - 2.440, 2.762, 2.989
+     - 1.041, 1.261, 1.458
    * - ``cfg_clk`` registers
-     - 2.702, 2.707, 2.718
-     - 1.338, 1.343, 1.355
+     - 2.734, 2.737, 2.741
+     - 1.351, 1.355, 1.359
    * - SRAM clock pins
-     - 2.589, 2.748, 2.813
-     - 1.185, 1.255, 1.283
+     - 2.436, 2.594, 2.746
+     - 1.118, 1.175, 1.254
 
 The port budgets count from the mean clock arrival at the registers of each clock, taken midway
 between the early and late arrival. Sign-off measured it as follows, and the hand-off repeats it
@@ -233,13 +233,13 @@ of 0.1 ns.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.796
-     - 1.780
-     - 1.212
+     - 2.706
+     - 1.717
+     - 1.166
    * - ``cfg_clk``
-     - 2.407
-     - 1.554
-     - 1.087
+     - 2.434
+     - 1.576
+     - 1.100
 
 Your clock tree must treat the macro's ``clk`` and ``cfg_clk`` pins as sinks with these insertion
 delays (for ``cfg_clk``, less the 0.1 ns of the window), so that the chip's registers that exchange
@@ -300,8 +300,8 @@ sign-off command's SDC helper, which names the register nearest the mean arrival
 ``-reference_pin``. The hand-off SDC files read no helper. They were written from the signed-off
 database, one file a level, mode and corner, with the reference pin that the helper names at that
 corner written out as ``-reference_pin [get_pins {PIN}]``. The registers nearest the mean differ
-between the corners, and the one register nearest at all three would move the top's ``clk``
-budgets by 11.8 ps at the slow corner, so use each corner's own file. Apart from the reference pins,
+between the corners: the typical corner's ``clk`` pin lies 13.1 ps off the mean at the slow
+corner, and the fast corner's 11.9 ps, so use each corner's own file. Apart from the reference pins,
 the hand-off SDC holds the project's commands and values, and adds ``set_units`` and
 ``set_propagated_clock``. ``xtc_top.reference_pins.csv`` and ``xtc_tile.reference_pins.csv`` list
 the pins with their arrival and offset from the mean. Time with OCV analysis and with recovery,
@@ -318,27 +318,27 @@ constraints.
      - offset from the mean
    * - ``clk``
      - slow
-     - ``u_feeder.pix_out_data[144]$_DFF_PN0_/CLK``
-     - +4.1 ps
+     - ``u_feeder.g_slice[4].first_row$_DFF_PN0_/CLK``
+     - -0.1 ps
    * - ``clk``
      - typical
-     - ``u_feeder.pix_out_data[151]$_DFF_PN0_/CLK``
-     - +1.2 ps
+     - ``u_beat_sequencer.beat_data[114]$_DFF_PN0_/CLK``
+     - +0.2 ps
    * - ``clk``
      - fast
-     - ``u_feeder.pix_out_data[177]$_DFF_PN0_/CLK``
-     - +0.0 ps
+     - ``u_feeder.skid[17]$_DFF_PN0_/CLK``
+     - -0.0 ps
    * - ``cfg_clk``
      - slow
-     - ``u_config.axi_rdata[10]$_DFFE_PN0P_/CLK``
-     - +0.0 ps
+     - ``u_config.axi_rdata[9]$_DFFE_PN0P_/CLK``
+     - -0.0 ps
    * - ``cfg_clk``
      - typical
      - ``u_config.axi_rdata[16]$_DFFE_PN0P_/CLK``
-     - -0.0 ps
+     - +0.0 ps
    * - ``cfg_clk``
      - fast
-     - ``u_config.coef_data[13]$_DFFE_PN0P_/CLK``
+     - ``u_config.coef_data[14]$_DFFE_PN0P_/CLK``
      - -0.0 ps
 
 ``make compare-handoff-sdc`` times both levels on the signed-off layouts in each mode at each
@@ -498,16 +498,16 @@ ideal clocks it adds the latency at the tile pins at the clock net's slew, which
 the views whose latency is the value at the smallest slew, and those copies are not handed off.
 
 Time the macro at the chip level flat, from both levels' netlists and SPEF (each tile's with
-``read_spef -path``). Flat timing met every corner and mode, with setup +0.381 ns at the slow
-corner and hold +0.010 ns at the fast corner (``flat-timing``).
+``read_spef -path``). Flat timing met every corner and mode, with setup +0.527 ns at the slow
+corner and hold +0.046 ns at the fast corner (``flat-timing``).
 
 Power
 -----
 
-The workload bench (``test=workload``, 75.4 us at 115 MHz) gave 103.5 mW at the
-typical corner, about 86 mA from 1.2 V, of which the six tiles and six SRAMs take 80.0 mW. Each
+The workload bench (``test=workload``, 75.4 us at 115 MHz) gave 104.1 mW at the
+typical corner, about 87 mA from 1.2 V, of which the six tiles and six SRAMs take 80.0 mW. Each
 tile takes 11.05 mW in its own run, and the switching of the top's nets that the tiles drive adds
-0.17 mW in all. The activity comes from a simulation without cell delays, so glitch power is not
+0.21 mW in all. The activity comes from a simulation without cell delays, so glitch power is not
 included.
 
 Open items
@@ -515,7 +515,7 @@ Open items
 
 - The constraints time the functional and shift modes only. A capture cycle with ``scan_mode``
   high and ``scan_en`` low is not constrained.
-- Flat hold slack at the fast corner is +0.010 ns. The chip's own variation model must not be
+- Flat hold slack at the fast corner is +0.046 ns. The chip's own variation model must not be
   more pessimistic than the 5% OCV that the macro was closed with.
 - The LEF's antenna figures are gate and diffusion areas only, with no partial metal areas. The
   tile's ``scan_mode`` pin drives no gate inside the tile, so its LEF gives that pin a diffusion

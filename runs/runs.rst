@@ -219,3 +219,13 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - not run
      - 259,281 (top); power 104.128 mW
+   * - ``release_1_1``
+     - clean checkout to GDS on the 7.861 mm2 outline, SIGNOFF PASS at both levels, plain and
+       release; ``make signoff`` 34 passed, 1 failed (two hand-off check cases with release 1.0's
+       figures)
+     - +0.445 (top), +0.147 (tile), +0.527 (flat)
+     - 0.00
+     - +0.051 (top), +0.029 (tile), +0.046 (flat)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 259,281 (top), 377,595 (tile)
