@@ -31,10 +31,11 @@ step top_bench signoff run signoff/xtc_top.toml --only lock,design,bench,coverag
 step tile_bench signoff run signoff/xtc_tile.toml --only lock,design,bench,coverage -j 4 --out build/ci/so_tile_bench
 step top_mutants signoff run signoff/xtc_top.toml --only mutants -j 8 --out build/ci/so_top_mutants
 
-# The tile's mutants run alone and two at a time, since their equivalence proofs time out on a loaded
-# machine and the unproved mutants then count as survivors: with eight at once on a quiet machine,
-# mutant 29's proof ran past its 20 s of CPU time, and with two it took 13 s
-step tile_mutants signoff run signoff/xtc_tile.toml --only mutants -j 2 --out build/ci/so_tile_mutants
+# The tile's mutants are judged by make signoff, in the tile's whole sign-off run, and not here: the
+# sign-off command's proof of mutant 29 runs under a CPU limit of 20 s, and on this machine it took
+# 9 to 13 s in some runs and ran past the limit in others, one, two or eight proofs at a time,
+# which leaves the mutant undecided and fails the check at random. The project's own proof of that
+# mutant (prove-mutant29, below) runs here instead.
 
 # Tile through global placement, with its constraint and supply checks
 step tile_flow make --no-print-directory xtc_tile-ci NUM_CORES=8

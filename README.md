@@ -85,7 +85,7 @@ unless the run column names another.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks run on every landing (`scripts/ci.sh`): `signoff` lock, design, bench and coverage at both levels, the mutants of both levels, the tile through global placement with its constraint and supply checks, early sign-off of both levels, the tile views from the placed tile, the floorplan and scan check of the placed tile and of the top placed on the tile's placed views with their failing cases, the four-state reset simulation of the synthesized netlists, the proof of the tile's mutant 29, and the failing cases of the own checks that need no layout |
+| `make test` | the checks run on every landing (`scripts/ci.sh`): `signoff` lock, design, bench and coverage at both levels, the top's mutants (the tile's are judged in `make signoff` only, since sign-off's proof of the tile's mutant 29 ends undecided at random on its CPU limit; `prove-mutant29` stands in), the tile through global placement with its constraint and supply checks, early sign-off of both levels, the tile views from the placed tile, the floorplan and scan check of the placed tile and of the top placed on the tile's placed views with their failing cases, the four-state reset simulation of the synthesized netlists, the proof of the tile's mutant 29, and the failing cases of the own checks that need no layout |
 | `make signoff` | every level from its sources to GDS, `signoff run` on `signoff/xtc_tile.toml` and `signoff/xtc_top.toml`, every own check with its failing cases and the hand-off (`scripts/signoff.sh`, about 170 minutes on 8 cores, most of it the top's build, its 53-minute detailed route included, and its DRC); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds `signoff run --release` at both levels |
 | `make xtc_tile-final`, `make xtc_top-eco` | one level to GDS; the top's last stage is the ECO on its routed database (`flow/xtc_top/eco.tcl`) |
 | `make xtc_tile-abstract` | the tile's extraction, its characterized Liberty views at the slow, typical and fast corners (and their copies for the top's flow in `views/flow`) and its LEF with antenna figures |
