@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now in the specification
 (or the reason for none) and the test or run that covers it. Rows DR10 to DR13 come from a second
-reading of the plan, and rows DR15 to DR18 from the review of the derivative outline for release
-1.1. The status column says what has run so far.
+reading of the plan, rows DR15 to DR18 from the review of the derivative outline for release
+1.1, and rows DR19 to DR22 from the review of the plan's pixel pins for release 1.1.1 and of its
+coefficient load check for release 1.2. The status column says what has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,44 @@ reading of the plan, and rows DR15 to DR18 from the review of the derivative out
      - met in run ``release_1_1``: 104.128 mW against the goal of at most 104.3 mW (release
        1.0.1: 103.514 mW). The first routed top read 104.547 mW; the tree builder's delay chain
        at the clk pin and the clock net splits then moved from 16x to 2x and 8x buffers
+   * - DR19
+     - ``rst_n`` pulsed after write 300 of a 684-write load. The tables clear, IDLE returns,
+       writes 301 to 684 are answered OKAY, and COEF_CRC, never restarted, equals the CRC of the
+       whole image, while tiles 4 and 5 and most of tile 3 hold zeros and pass codes unchanged.
+     - high
+     - ``rst_n`` restarts COEF_CRC too. The core domain sends its reset state on one new wire from
+       a synchronously reset register, since ``core_idle`` cannot tell a reset from a running row.
+     - Bench run in the ECO's patch with ``rst_n`` alone between two COEF_DATA writes and between
+       the two shifts of one, then the rest of the load, checking that COEF_CRC matches only the
+       writes after the reset.
+     - open: belongs to release 1.2 (the functional ECO), not yet built
+   * - DR20
+     - The ``cfg_clk`` tree has about ten leaves for 75 flops. Hanging 32 more flops on them puts
+       10 or 11 sinks on a leaf, over the fanout limit, while four new leaf buffers would fail the
+       [frozen] clock tree check if its exceptions named only the removed cells and added flops.
+     - medium
+     - About four new leaf buffers on the branch to the configuration block, built into the
+       ``cfg_clk`` window, listed by name under the [frozen] exceptions with any new clock gate,
+       and counted in the cells-added target.
+     - The ECO's ``signoff`` run (frozen, electrical, clocks) and the project's clock script on the
+       ECO's top for the ``cfg_clk`` window.
+     - open: belongs to release 1.2 (the functional ECO), not yet built
+   * - DR21
+     - The 165 um between the band's lower edge and the notch includes the 15.12 um clearance,
+       and on the east row A, so 17 to 23 pins on each edge would still sit above the band and
+       turn. Judged only at global route, the Metal3 spacing violations that cost 45 minutes
+       would not show.
+     - low
+     - Every pixel pin within the band's 150.06 um, alternating between Metal3 and Metal5 at
+       pitches derived from their rules (specification, Floorplan, "Pixel pins").
+     - The top's floorplan check holding the pins within the band's height on both edges, with a
+       failing case; the detailed route's violations per pass and time in the run record.
+     - STATUS_DR21
+   * - DR22
+     - "Above 0x010 answers SLVERR" under a decode of bits [11:2] lets 0x012 restart the CRC with
+       OKAY, and under a full decode leaves 0x00D to 0x00F without a rule.
+     - low
+     - The decode keeps its rules: bits [1:0] must be zero, and word addresses from 0x014 answer
+       SLVERR.
+     - Bench accesses to 0x010, 0x011 and 0x014 in the ECO's patch.
+     - open: belongs to release 1.2 (the functional ECO), not yet built

@@ -64,8 +64,9 @@ through it. Keep every other chip wire out of the L.
 Pins
 ----
 
-Signal pins are 0.24 x 0.8 um rectangles on the die edge. The hand-off's ``xtc_top.pins.csv``
-gives the layer, position, width and partner of each one.
+Signal pins are rectangles 0.8 um deep on the die edge: 0.20 um wide on the west and east edges
+and 0.24 um on the north edge. The hand-off's ``xtc_top.pins.csv`` gives the layer, position,
+width and partner of each one.
 
 .. list-table::
    :header-rows: 1
@@ -76,13 +77,16 @@ gives the layer, position, width and partner of each one.
      - pitch (um)
      - pins
    * - west
-     - Metal3
-     - 1.68
-     - ``pix_in_*`` and ``scan_in[8:0]``, in name order
+     - Metal3 and Metal5 in turn
+     - 1.26 on each layer
+     - ``pix_in_*`` and ``scan_in[8:0]``, in name order from the bottom, all beside the band
+       (854.60 to 975.76 um): the even-numbered pins in that order on Metal3, the odd-numbered
+       on Metal5 0.42 um above the Metal3 pin below them
    * - east
-     - Metal3
-     - 1.68
-     - ``pix_out_*`` and ``scan_out[8:0]``, in name order
+     - Metal3 and Metal5 in turn
+     - 1.26 on each layer
+     - ``pix_out_*`` and ``scan_out[8:0]``, in name order, each at its west partner's height and
+       layer
    * - north
      - Metal4
      - 1.92

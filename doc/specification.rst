@@ -544,13 +544,43 @@ under the notch saves 11.34 um of height for every 7.56 um.
    * - configuration and coefficient loader
      - row B east of SRAM 0, under the AXI4-Lite pins
 
-Pins: the 193 pixel input and scan input pins sit on the west edge on Metal3 at a 1.68 um pitch
-(324 um), centred between 650.36 um and the band's top, so below the notch and beside tile 0's
-upper part; the west strip carries them up into the band. Each pixel output and scan output pin
-sits on the east edge at its partner's height. The AXI4-Lite pins, ``cfg_clk`` and ``cfg_rst_n``
-sit on the north edge on Metal4 at a 1.92 um pitch between 20 and 320 um east of SRAM 0. ``clk``,
-``rst_n``, ``scan_en`` and ``scan_mode`` sit on the north edge over the gap between SRAMs 2 and 3,
-9.6 um apart.
+Pixel pins. Every pixel and scan pin of the west and east edges sits beside the band, so that
+its wire runs straight east into the band or out of it, and never turns in a side strip. The
+band under the notch runs from the tile row's top at 840.30 um to the SRAM row's bottom at
+990.36 um, 150.06 um. The 15.12 um clearance above it and, on the east, row A are not the band: a
+pin there would still turn. Each edge carries 193 pins: the pixel port's 180 data bits, valid,
+start of frame, end of line and ready, and the nine scan chain ends.
+
+- Width. A pin is 0.20 um wide, the width of Metal3 and Metal5, and 0.80 um long (0.16 um2,
+  over the 0.144 um2 area rule). Release 1.1's 0.24 um pins left 0.42 - 0.12 - 0.10 = 0.20 um
+  to a minimum wire on the next track, under the 0.21 um spacing.
+- Pitch on one layer. The thin metals run on 0.42 um tracks, the layers' pitch. A via from a pin
+  (Via2, Via3 or Via4: a 0.19 um cut, 0.05 um preferred enclosure) leaves a 0.29 um pad. A pin
+  next to its neighbour's pad needs 0.10 + 0.21 + 0.145 = 0.455 um between centres and two pads
+  side by side 0.145 + 0.21 + 0.145 = 0.50 um, so each needs two tracks, 0.84 um. On one layer,
+  193 pins then take 192 x 0.84 = 161.28 um, more than the band's 150.06 um.
+- Two layers. The pins therefore alternate between the two horizontal layers that the top may
+  use, Metal3 and Metal5 (Metal4 runs north-south), in the band's bit order: pin k, counted from
+  the bottom in the order of the names, is on Metal3 for even k and on Metal5 for odd k, 97 and 96
+  pins. With 0.84 um a layer the pins would take 80.64 um, half the band, and bunch its wires;
+  three tracks, 1.26 um a layer, leave a free track between two pins of a layer for a wire or a
+  pad and take 96 x 1.26 = 120.96 um. Four tracks would need 161.28 um, again over the band.
+- Offset. The Metal5 pins sit one track (0.42 um) above the Metal3 pin below them, over a
+  Metal3 track that holds no pin, so that a Metal5 pin's wire can drop to Metal3 without
+  landing on a Metal3 pin. Pin k is at y0 + (k div 2) x 1.26 + (k mod 2) x 0.42 um.
+- Span. The set is centred in the band on the track grid: y0 = 854.70 um, the last pin at
+  975.66 um, 14.30 um from the band's lower edge and 14.60 um from its upper edge (pin edges).
+  Each pixel output and scan output pin sits on the east edge at its partner's height and on
+  its partner's layer, so the bit order along both edges is release 1.1's.
+
+The pin script places the pins by query from the band's edges in the plan, and the floorplan
+check holds every such pin within the band's height on both edges, on its planned layer in turn,
+at least 1.26 um from the next pin of its layer and in bit order.
+
+Other pins: the AXI4-Lite pins, ``cfg_clk`` and ``cfg_rst_n`` sit on the north edge on Metal4
+at a 1.92 um pitch between 20 and 320 um east of SRAM 0. ``clk``, ``rst_n``, ``scan_en`` and
+``scan_mode`` sit on the north edge over the gap between SRAMs 2 and 3, 9.6 um apart. These are
+0.24 um wide.
 
 The notch is blocked for cells, wires and straps. Signals route on Metal1 to Metal5. The
 floorplan check judges the notch's proportions, each side within one site or one row, and holds

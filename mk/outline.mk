@@ -36,3 +36,19 @@ sram-paths:
 	  WORK_HOME=$(OUTLINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(OUTLINE_THREADS) \
 	  run RUN_SCRIPT=$(OUTLINE_ROOT)/scripts/sram_paths.tcl RUN_LOG_NAME_STEM=sram_paths
 	sed -n '/^SRAM paths/,$$p' $(OUTLINE_WORK)/logs/ihp-sg13g2/xtc_top/base/sram_paths.log | grep -v "^Elapsed\|^Log \|^sram_paths "
+
+# Picture of the west end of the placed top, where the pixel input pins enter the band
+# (x from 0 to 60 um, y from 835 to 1000 um); PICTURE_ODB, PICTURE_AREA and PICTURE_PNG choose
+# another database, area or file
+PICTURE_ODB ?= $(OUTLINE_WORK)/results/ihp-sg13g2/xtc_top/base/3_place.odb
+PICTURE_AREA ?= 0 835 60 1000
+PICTURE_WIDTH ?= 600
+PICTURE_PNG ?= $(OUTLINE_BUILD)/xtc_top_west_pins.png
+.PHONY: area-picture
+area-picture:
+	mkdir -p $(OUTLINE_BUILD)/picture && chmod 700 $(OUTLINE_BUILD)/picture
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(OUTLINE_BUILD)/picture \
+	  PICTURE_ODB=$(PICTURE_ODB) PICTURE_AREA="$(PICTURE_AREA)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_PNG=$(PICTURE_PNG) openroad -gui -no_splash -threads 2 $(OUTLINE_ROOT)/scripts/area_picture.tcl \
+	  > $(OUTLINE_BUILD)/picture/area_picture.log 2>&1 || { tail -20 $(OUTLINE_BUILD)/picture/area_picture.log; exit 1; }
+	grep -q "^Picture:" $(OUTLINE_BUILD)/picture/area_picture.log

@@ -292,6 +292,68 @@ foreach pair [dict get $rules pairs] {
 }
 report "pin pairs" [expr {$apart == 0 && $pairs > 0}] "$apart of $pairs west and east pairs at different heights"
 
+# Pin windows: every pin of a group on its edge within a height range, in the bit order of its
+# names, on its layers in turn along the edge, and at least the layer pitch from the next pin
+# of its own layer
+if {[dict exists $rules pin_windows]} {
+  foreach window [dict get $rules pin_windows] {
+    lassign $window patterns edge bottom top layers pitch
+    set found {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      foreach pattern $patterns {
+        if {[port_match $pattern $name]} {
+          set box [pin_box $bterm]
+          if {[llength $box]} {
+            lappend found [list $name {*}$box]
+          } else {
+            lappend found [list $name 0 0 0 0 none]
+          }
+          break
+        }
+      }
+    }
+    set outside 0
+    set wrong_layer 0
+    set close 0
+    set by_height [lsort -integer -index 2 $found]
+    set names [lmap pin $found {lindex $pin 0}]
+    set in_order [expr {[lmap pin $by_height {lindex $pin 0}] eq [lsort -dictionary $names]}]
+    set low [expr {round($bottom * $micron)}]
+    set high [expr {round($top * $micron)}]
+    set least_pitch ""
+    set last [dict create]
+    set k 0
+    foreach pin $by_height {
+      lassign $pin name x0 y0 x1 y1 layer
+      if {$y0 < $low || $y1 > $high} {
+        puts "  $name at y [um $y0] to [um $y1] is outside [format %.2f $bottom] to [format %.2f $top] um"
+        incr outside
+      }
+      set wanted [lindex $layers [expr {$k % [llength $layers]}]]
+      if {$layer ne $wanted} {
+        puts "  $name, pin $k from the bottom, is in $layer, planned $wanted"
+        incr wrong_layer
+      }
+      if {[dict exists $last $layer]} {
+        set step [expr {$y0 - [dict get $last $layer]}]
+        if {$least_pitch eq "" || $step < $least_pitch} {
+          set least_pitch $step
+        }
+        if {$step < round($pitch * $micron)} {
+          puts "  $name is [um $step] um above the last $layer pin, under the pitch of $pitch um"
+          incr close
+        }
+      }
+      dict set last $layer $y0
+      incr k
+    }
+    set ok [expr {[llength $found] > 0 && $outside == 0 && $wrong_layer == 0 && $close == 0 && $in_order}]
+    report "pin window $edge" $ok \
+      "[llength $found] pins, $outside outside [format %.2f $bottom] to [format %.2f $top] um, $wrong_layer off the planned [join $layers /] turn, $close under $pitch um on a layer (least [expr {$least_pitch eq {} ? {none} : [um $least_pitch]}] um), [expr {$in_order ? {in bit order} : {out of bit order}}]"
+  }
+}
+
 # Routing layers: the flow's setting, and every signal pin at or below it
 set top_layer [dict get $rules max_routing_layer]
 report "routing setting" [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] \

@@ -28,8 +28,18 @@ foreach name {column channel} {
     puts $regions "$name [dict get $plan $name]"
   }
 }
-# The west strip: the core's west edge to tile 0, from the pins' lowest reach to the notch
-puts $regions "west_strip $core_x [expr {$band_top - 340.0}] [lindex $tile0 0] $notch_bottom"
+# The west and east strips: the core's edge to tile 0 or from tile 5, from release 1.1's lowest
+# pixel pin (340 um under the band's top) to the notch's lower edge, so that both releases are
+# judged on the same gcells. The band's ends: its first and last 200 um, where the pixel pins'
+# wires enter it.
+lassign [dict get $plan core] core_x core_y core_right
+lassign [dict get $plan tile_size] tile_width
+set tile5_right [expr {[lindex [dict get $plan tiles] 5 0] + $tile_width}]
+set strip_low [expr {$band_top - 340.0}]
+puts $regions "west_strip $core_x $strip_low [lindex $tile0 0] $notch_bottom"
+puts $regions "east_strip $tile5_right $strip_low $core_right $notch_bottom"
+puts $regions "band_west_end $core_x $band_bottom [expr {$core_x + 200.0}] $band_top"
+puts $regions "band_east_end [expr {$core_right - 200.0}] $band_bottom $core_right $band_top"
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -23,11 +23,19 @@ dict set rules supply_pin_layer TopMetal2
 
 # Pin sides and layers, each port exactly once
 dict set rules pins {
-  {pix_in_* scan_in[*]} west {Metal3}
-  {pix_out_* scan_out[*]} east {Metal3}
+  {pix_in_* scan_in[*]} west {Metal3 Metal5}
+  {pix_out_* scan_out[*]} east {Metal3 Metal5}
   {axi_* cfg_clk cfg_rst_n} north {Metal4}
   {clk rst_n scan_en scan_mode} north {Metal4}
 }
+
+# Every pixel and scan pin of the side edges beside the band, from the tile row's top to the SRAM
+# row's bottom, on Metal3 and Metal5 in turn, in bit order, at the layer pitch (specification,
+# Floorplan, "Pixel pins")
+lassign [dict get [xtc_plan] band] band_left band_bottom band_right band_top
+dict set rules pin_windows [list \
+  [list {pix_in_* scan_in[*]} west $band_bottom $band_top $::xtc_pixel_layers $::xtc_pixel_pitch] \
+  [list {pix_out_* scan_out[*]} east $band_bottom $band_top $::xtc_pixel_layers $::xtc_pixel_pitch]]
 
 # A pixel bit and a chain enter and leave at the same height
 dict set rules pairs {

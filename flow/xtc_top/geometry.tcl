@@ -16,6 +16,18 @@ set ::xtc_sram_gap 20.0
 set ::xtc_site_width 0.48
 set ::xtc_row_height 3.78
 
+# Pixel pins on the west and east edges (specification, Floorplan, "Pixel pins"): all within the
+# band's height, alternating between the two horizontal layers in the band's bit order. Each
+# layer keeps its pins three 0.42 um tracks apart, one track for a wire or a neighbour's via pad
+# between them, and the second layer's pins sit one track above the first layer's, over a
+# Metal3 track that carries no pin. Pins are the layers' 0.20 um width.
+set ::xtc_pin_track 0.42
+set ::xtc_pixel_layers {Metal3 Metal5}
+set ::xtc_pixel_pitch 1.26
+set ::xtc_pixel_offset 0.42
+set ::xtc_pixel_pin_width 0.20
+set ::xtc_pixel_pin_length 0.80
+
 proc xtc_snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
@@ -95,6 +107,26 @@ proc xtc_plan {} {
     channel [list $first $row_a_top $sram0_right $row_b_y] \
     config [list $sram0_right $row_a_top $core_right $core_top] \
     notch [list 0 $notch_y $notch_x $die_height]]
+}
+
+# Centre heights and layers of COUNT pixel pins within BOTTOM to TOP, in the band's bit order:
+# pin k on layer k mod 2, at k / 2 layer pitches plus the layer's offset, the whole set centred
+# in the range on the track grid
+proc xtc_pixel_pins {count bottom top} {
+  set layers [llength $::xtc_pixel_layers]
+  set last [expr {$count - 1}]
+  set span [expr {($last / $layers) * $::xtc_pixel_pitch + ($last % $layers) * $::xtc_pixel_offset}]
+  set half [expr {$::xtc_pixel_pin_width / 2.0}]
+  set first [expr {floor(($bottom + (($top - $bottom) - $span) / 2.0) / $::xtc_pin_track + 1e-6) * $::xtc_pin_track}]
+  if {$first - $half < $bottom - 1e-6 || $first + $span + $half > $top + 1e-6} {
+    utl::error FLW 904 "$count pixel pins take [format %.2f $span] um and do not fit between [format %.2f $bottom] and [format %.2f $top] um."
+  }
+  set pins {}
+  for {set k 0} {$k < $count} {incr k} {
+    set y [expr {$first + ($k / $layers) * $::xtc_pixel_pitch + ($k % $layers) * $::xtc_pixel_offset}]
+    lappend pins [list [format %.3f $y] [lindex $::xtc_pixel_layers [expr {$k % $layers}]]]
+  }
+  return $pins
 }
 
 # Tile or SRAM index from an instance name such as g_tile[3].u_tile

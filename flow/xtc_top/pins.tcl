@@ -41,11 +41,20 @@ proc xtc_place_edge {names edge layer from to step} {
 set ::xtc_die_right $die_right
 set ::xtc_die_top $die_top
 
-# Pixel input on the west edge below the notch, from the band's top down beside tile 0's upper
-# part, and the output at the same heights on the east edge. 193 pins at 1.68 um take 324 um.
-set pixel_span 340.0
-xtc_place_edge [dict get $groups west] west Metal3 [expr {$band_top - $pixel_span}] $band_top 1.68
-xtc_place_edge [dict get $groups east] east Metal3 [expr {$band_top - $pixel_span}] $band_top 1.68
+# Pixel input on the west edge and output on the east edge, every pin beside the band so that
+# its wire runs straight into the band (specification, Floorplan, "Pixel pins"). The band's
+# edges come from the plan: the tile row's top and the SRAM row's bottom.
+proc xtc_place_pixel_edge {names edge bottom top} {
+  set names [lsort -dictionary $names]
+  set x [expr {$edge eq "west" ? 0 : $::xtc_die_right}]
+  foreach name $names pin [xtc_pixel_pins [llength $names] $bottom $top] {
+    lassign $pin y layer
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+      -pin_size [list $::xtc_pixel_pin_length $::xtc_pixel_pin_width] -force_to_die_boundary
+  }
+}
+xtc_place_pixel_edge [dict get $groups west] west $band_bottom $band_top
+xtc_place_pixel_edge [dict get $groups east] east $band_bottom $band_top
 
 # AXI4-Lite on the north edge over row B east of SRAM 0, where the configuration block and the
 # coefficient loader sit
