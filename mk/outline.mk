@@ -52,3 +52,20 @@ area-picture:
 	  PICTURE_PNG=$(PICTURE_PNG) openroad -gui -no_splash -threads 2 $(OUTLINE_ROOT)/scripts/area_picture.tcl \
 	  > $(OUTLINE_BUILD)/picture/area_picture.log 2>&1 || { tail -20 $(OUTLINE_BUILD)/picture/area_picture.log; exit 1; }
 	grep -q "^Picture:" $(OUTLINE_BUILD)/picture/area_picture.log
+
+# The router's first PROBE_ITERS passes on the top's global route, alone, with each pass's
+# violations written out, and the last pass's violations counted by type and layer with their
+# boxes. The database is not written back.
+PROBE_ITERS ?= 4
+PROBE_BUILD ?= $(OUTLINE_BUILD)/route_probe
+.PHONY: route-probe
+route-probe:
+	mkdir -p $(PROBE_BUILD)
+	PROBE_DRC=$(PROBE_BUILD)/drc PROBE_ITERS=$(PROBE_ITERS) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(OUTLINE_ROOT)/flow/xtc_top/config.mk \
+	  WORK_HOME=$(OUTLINE_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(OUTLINE_THREADS) \
+	  run RUN_SCRIPT=$(OUTLINE_ROOT)/scripts/route_probe.tcl RUN_LOG_NAME_STEM=route_probe
+	grep -q "^Route probe:" $(OUTLINE_WORK)/logs/ihp-sg13g2/xtc_top/base/route_probe.log
+	grep "Number of violations" $(OUTLINE_WORK)/logs/ihp-sg13g2/xtc_top/base/route_probe.log
+	test -f $(PROBE_BUILD)/drc-$(PROBE_ITERS).rpt
+	python3 $(OUTLINE_ROOT)/scripts/route_probe.py $(PROBE_BUILD)/drc-$(PROBE_ITERS).rpt
