@@ -292,9 +292,9 @@ foreach pair [dict get $rules pairs] {
 }
 report "pin pairs" [expr {$apart == 0 && $pairs > 0}] "$apart of $pairs west and east pairs at different heights"
 
-# Pin windows: every pin of a group on its edge within a height range, in the bit order of its
-# names, on its layers in turn along the edge, and at least the layer pitch from the next pin
-# of its own layer
+# Check each pin window
+# Every pin of the group lies within the heights, in the bit order of its names, on the layers in
+# turn from the bottom, and at least the layer pitch above the last pin of its layer.
 if {[dict exists $rules pin_windows]} {
   foreach window [dict get $rules pin_windows] {
     lassign $window patterns edge bottom top layers pitch

@@ -89,6 +89,13 @@ foreach group {top_registers cfg_registers} {
 
 set early [dict get $targets sram_early_ns]
 lassign [dict get $summary top_registers] core_low core_mean core_high
+
+# List each SRAM clock pin's lead on the top registers' mean
+foreach pin [get_pins $memory_clock] {
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "  %-40s %8.3f ns, %+.3f ns from the top registers' mean" [get_full_name $pin] $arrival \
+    [expr {$arrival - $core_mean}]]
+}
 lassign [dict get $summary sram_pins] sram_low sram_mean sram_high
 hierarchy_judge [expr {$sram_low >= $core_mean - $early && $sram_high <= $core_mean}] \
   [format "sram pins: %.3f to %.3f ns, within %.3f ns before the top registers' mean %.3f ns" \

@@ -1,7 +1,4 @@
-"""Count a detailed-route violation report by type and layer and list each violation's box.
-
-Stops on a line that it cannot read, so that a changed report format is never read as clean.
-"""
+"""Route probe report"""
 
 import collections
 import re
@@ -14,6 +11,7 @@ COMMENT = re.compile(r"^\s*(comment|congestion|cost)\b")
 
 
 def main(path):
+    # Read each violation, and stop on a line that cannot be read
     violations = []
     current = None
     with open(path) as handle:
@@ -37,6 +35,7 @@ def main(path):
                 continue
             else:
                 sys.exit(f"{path}:{number}: unread line: {line.rstrip()}")
+    # Count by type and layer, then list the boxes
     counts = collections.Counter((item["type"], item["layer"]) for item in violations)
     print(f"{path}: {len(violations)} violations")
     for (kind, layer), count in sorted(counts.items()):

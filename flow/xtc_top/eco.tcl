@@ -9,6 +9,9 @@ dict set targets eco_tile_pin_stage_ns 0.125
 dict set targets eco_hold_margin_ns 0.08
 dict set targets eco_round2_hold_margin_ns 0.03
 dict set targets eco_sram_slew_ns 0.5
+dict set targets eco_sram_guard_ns 0.05
+dict set targets eco_sram_tap_lead_min_ns 0.2
+dict set targets eco_sram_tap_lead_max_ns 0.4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -231,6 +234,95 @@ foreach net [$block getNets] {
 puts "ECO: $moved leaf clock buffers moved"
 eco_report "after the clock edits"
 
+# Hang each SRAM clock pin that left its window on a tree net inside it
+# The clock step hangs the SRAM clock pins on tree nets by their placement estimates. Once routed,
+# two pins of run release_1_1_1 lay outside their window of 0 to 0.5 ns before the top registers'
+# mean (SRAM 0 0.055 ns late, SRAM 2 0.526 ns early, at the slow corner). A pin within a guard of
+# either end moves to the nearest ungated tree buffer whose output runs 0.2 to 0.4 ns ahead of the
+# mean, which leaves room for the new wire, and the buffers that fed it alone are taken out.
+proc eco_ungated_port {net} {
+  while {[set driver [eco_driver $net]] ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+lassign [eco_spread [eco_register_pins clk]] low core_mean high
+set guard [dict get $targets eco_sram_guard_ns]
+set late_limit [expr {$core_mean - $guard}]
+set early_limit [expr {$core_mean - [dict get $targets sram_early_ns] + $guard}]
+set tap_latest [expr {$core_mean - [dict get $targets eco_sram_tap_lead_min_ns]}]
+set tap_earliest [expr {$core_mean - [dict get $targets eco_sram_tap_lead_max_ns]}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [get_property [eco_pin $output] arrival_max_rise]
+  if {$arrival >= $tap_earliest && $arrival <= $tap_latest && [llength [[$output getNet] getITerms]] < 8
+      && [eco_ungated_port [$output getNet]] eq "clk"} {
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] $x $y $arrival]
+  }
+}
+set rehung 0
+foreach pin $sram_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $early_limit && $arrival <= $late_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found px py
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y tap_arrival
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 961 "No clock tap in the window for [get_full_name $pin]."
+    continue
+  }
+  lassign $best net x y tap_arrival
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  set removed 0
+  while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+    set driver [eco_driver $old]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set upstream [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+    set old $upstream
+    incr removed
+  }
+  puts [format "ECO: %s at %.3f ns moved to %s at %.3f ns, %.0f um away, %d buffers taken out" \
+    [get_full_name $pin] $arrival [$net getName] $tap_arrival [expr {$best_distance / double($dbu)}] $removed]
+  incr rehung
+}
+puts [format "ECO: %d SRAM clock pins moved, window %.3f to %.3f ns" $rehung $early_limit $late_limit]
+
 # Buffer the SRAM inputs that see slow edges at the end of a long net
 # A repair buffer of placement drove the address bit of two neighbouring SRAMs, 1.1 mm apart, and
 # the far pin's edge came in at 0.65 ns against the SRAM's 0.60 ns at the slow corner. A buffer
@@ -379,6 +471,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_round1.spef
 }
 puts "ECO: after the first round, on its extraction"
+eco_report "after the first round"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set masters [dict create]
