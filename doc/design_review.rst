@@ -229,7 +229,11 @@ coefficient load check for release 1.2. The status column says what has run so f
        pitches derived from their rules (specification, Floorplan, "Pixel pins").
      - The top's floorplan check holding the pins within the band's height on both edges, with a
        failing case; the detailed route's violations per pass and time in the run record.
-     - STATUS_DR21
+     - passes in run ``release_1_1_1``: every pixel pin lies within 840.30 to 990.36 um on both
+       edges (854.60 to 975.76 um), the floorplan check holds them on placed and final tops and
+       fails release 1.1's layout and a damaged copy; detailed route passes 5,905, 585, 482, 8 and
+       0 violations (none at the pins) in 277 s, and the route stage took 6.9 minutes against
+       release 1.1's 32 violations at the pins and 52.7 minutes (``runs/release_1_1_1.rst``)
    * - DR22
      - "Above 0x010 answers SLVERR" under a decode of bits [11:2] lets 0x012 restart the CRC with
        OKAY, and under a full decode leaves 0x00D to 0x00F without a rule.

@@ -7,7 +7,7 @@ holds six hardened tiles (``xtc_tile``) along its south edge with six 512x64 SRA
 function, ports and registers are in the Pollux-XTC specification and the Pollux-XTC interface
 description. This guide covers what you need to place, power, clock, reset and test the macro.
 
-Every figure here comes from run ``release_1_1`` (commit ``0326b79``, a clean-checkout
+Every figure here comes from run ``release_1_1_1`` (commit ``7b0d42f``, a clean-checkout
 ``make signoff``) unless a table names another source. The figures that follow from the outline
 are kept in the floorplan table below.
 
@@ -21,7 +21,7 @@ top-level registers. SRAMs 1 to 5 sit in a row on the band east of the notch, an
 SRAM 1, with the configuration block east of it under the AXI4-Lite pins. Coordinates are in um
 from the macro's origin at its southwest corner.
 
-.. list-table:: Floorplan figures (run ``release_1_1``, measured on the final top database)
+.. list-table:: Floorplan figures (run ``release_1_1_1``, measured on the final top database)
    :header-rows: 1
    :widths: 36 64
 
@@ -41,8 +41,8 @@ from the macro's origin at its southwest corner.
      - y from 990.36 to 1181.70; x from 1112.64, 1917.12, 2721.60, 3526.08 and 4335.36
    * - SRAM 0
      - x from 1112.64 to 1897.12, y from 1304.10 to 1495.44
-   * - west and east pins
-     - y from 658.56 to 981.12
+   * - west and east pins (centres)
+     - y from 854.70 to 975.66, beside the band (840.30 to 990.36)
    * - north pins, configuration group
      - x from 1964.16 to 2169.60
    * - north pins, core group
@@ -120,15 +120,15 @@ let your antenna check count the macro's side of every net that crosses its edge
      - 0.1807
      - 2.2646 (``scan_mode``)
    * - diode diffusion on inputs
-     - 144
+     - 157
      - 2.0154
      - 2.0154
-     - 10.0770 (``scan_mode``)
+     - 6.0462 (``pix_in_data[22]``)
    * - diffusion on outputs
      - 234
      - 0.6772
      - 1.4136
-     - 2.8272 (``scan_out[8]``)
+     - 3.4290 (``scan_out[5]``)
 
 Supplies
 --------
@@ -157,11 +157,11 @@ along the straps is then part of the figure. The tile is fed over its Metal5 pin
      - tile, at most 1%
      - worst point in the top
    * - ``VDD``
-     - 1.274% (15.3 mV)
+     - 1.269% (15.2 mV)
      - 0.075%
      - tile 3, (3030.48, 438.48)
    * - ``VSS``
-     - 1.285% (15.4 mV)
+     - 1.281% (15.4 mV)
      - 0.115%
      - tile 3, (3030.48, 413.28)
 
@@ -209,20 +209,20 @@ arrival window, 0.3 ns.
      - slow: min, mean, max (ns)
      - fast: min, mean, max (ns)
    * - tile clock pins
-     - 1.234, 1.270, 1.336
-     - 0.563, 0.623, 0.661
+     - 1.236, 1.284, 1.328
+     - 0.580, 0.615, 0.649
    * - tile registers (pin plus the tile's own)
-     - 2.504, 2.760, 2.921
-     - 1.119, 1.275, 1.359
+     - 2.506, 2.774, 2.913
+     - 1.136, 1.267, 1.347
    * - top registers on ``clk``
-     - 2.440, 2.762, 2.989
-     - 1.041, 1.261, 1.458
+     - 2.539, 2.832, 3.205
+     - 1.076, 1.304, 1.619
    * - ``cfg_clk`` registers
-     - 2.734, 2.737, 2.741
-     - 1.351, 1.355, 1.359
+     - 2.735, 2.741, 2.745
+     - 1.349, 1.357, 1.361
    * - SRAM clock pins
-     - 2.436, 2.594, 2.746
-     - 1.118, 1.175, 1.254
+     - 2.507, 2.607, 2.754
+     - 1.105, 1.201, 1.264
 
 The port budgets count from the mean clock arrival at the registers of each clock, taken midway
 between the early and late arrival. Sign-off measured it as follows, and the hand-off repeats it
@@ -237,13 +237,13 @@ of 0.1 ns.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.706
-     - 1.717
-     - 1.166
+     - 2.762
+     - 1.767
+     - 1.210
    * - ``cfg_clk``
-     - 2.434
-     - 1.576
-     - 1.100
+     - 2.438
+     - 1.578
+     - 1.102
 
 Your clock tree must treat the macro's ``clk`` and ``cfg_clk`` pins as sinks with these insertion
 delays (for ``cfg_clk``, less the 0.1 ns of the window), so that the chip's registers that exchange
@@ -486,7 +486,7 @@ figures on its own layer.
    * - ``xtc_tile.lef``, ``xtc_tile.CORNER.lib``
      - slow, typical, fast
      - the top's sign-off, and flat timing through the hierarchy at every tile pin of the six
-       instances, within 150 ps at each corner in both modes (``flat-compare``, largest 0.111 ns)
+       instances, within 150 ps at each corner in both modes (``flat-compare``, largest 0.125 ns)
    * - ``xtc_tile.pins.csv``
      -
      - the tile's LEF (``check-handoff``)
@@ -502,14 +502,14 @@ ideal clocks it adds the latency at the tile pins at the clock net's slew, which
 the views whose latency is the value at the smallest slew, and those copies are not handed off.
 
 Time the macro at the chip level flat, from both levels' netlists and SPEF (each tile's with
-``read_spef -path``). Flat timing met every corner and mode, with setup +0.527 ns at the slow
-corner and hold +0.046 ns at the fast corner (``flat-timing``).
+``read_spef -path``). Flat timing met every corner and mode, with setup +0.531 ns at the slow
+corner and hold +0.021 ns at the fast corner (``flat-timing``).
 
 Power
 -----
 
-The workload bench (``test=workload``, 75.4 us at 115 MHz) gave 104.1 mW at the
-typical corner, about 87 mA from 1.2 V, of which the six tiles and six SRAMs take 80.0 mW. Each
+The workload bench (``test=workload``, 75.4 us at 115 MHz) gave 103.7 mW at the
+typical corner, about 86 mA from 1.2 V, of which the six tiles and six SRAMs take 80.0 mW. Each
 tile takes 11.05 mW in its own run, and the switching of the top's nets that the tiles drive adds
 0.21 mW in all. The activity comes from a simulation without cell delays, so glitch power is not
 included.
@@ -519,7 +519,7 @@ Open items
 
 - The constraints time the functional and shift modes only. A capture cycle with ``scan_mode``
   high and ``scan_en`` low is not constrained.
-- Flat hold slack at the fast corner is +0.046 ns. The chip's own variation model must not be
+- Flat hold slack at the fast corner is +0.021 ns, on ``pix_in_data[36]`` into the sequencer. The chip's own variation model must not be
   more pessimistic than the 5% OCV that the macro was closed with.
 - The LEF's antenna figures are gate and diffusion areas only, with no partial metal areas. The
   tile's ``scan_mode`` pin drives no gate inside the tile, so its LEF gives that pin a diffusion

@@ -610,7 +610,9 @@ own registers and the ``cfg_clk`` tree are built to arrive with the tile registe
 tile-pin arrival plus the tile's mean insertion delay, within 0.2 ns, behind a delay trunk.
 Otherwise every path between the top and a tile would fail hold at the fast corner. The SRAM clock
 pins may arrive up to 0.5 ns early, which helps the read path and the SRAM's input hold (0.6 to
-1.2 ns at the slow corner). The rest of that hold is met by delay cells at the SRAM inputs.
+1.2 ns at the slow corner). The tree step hangs each SRAM clock pin on a tree net that runs 0.1 to 0.4 ns
+ahead of the top registers at placement, and the ECO on the routed top moves a pin that lies
+within 0.05 ns of either end of its window onto the nearest tree net 0.2 to 0.4 ns ahead. The rest of that hold is met by delay cells at the SRAM inputs.
 
 At the top, the groups are compared by their mean arrivals at both corners on the extracted
 layout. The tile registers' arrival is the tile pin's arrival plus the tile's own mean insertion

@@ -229,3 +229,23 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (kit deck with extra rules)
      - 259,281 (top), 377,595 (tile)
+   * - ``release_1_1_1`` (first, ``4ac56f2``)
+     - clean checkout to GDS with the pixel pins beside the band, stopped after the top's sign-off:
+       ``top_clock`` failed (SRAM 0 0.055 ns late, SRAM 2 0.526 ns early), tile plain run failed
+       mutants (mutant 29's proof on its CPU limit), top plain failed ``levels`` alone
+     - +0.399 (top)
+     - 0.00
+     - +0.041 (top)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 257,712 (top)
+   * - ``release_1_1_1``
+     - clean checkout to GDS, the ECO re-hanging two SRAM clock pins; SIGNOFF PASS at both levels
+       plain; tile release run failed mutants (mutant 29's proof on its CPU limit), top release run
+       failed ``levels`` and ``record``; ``make signoff`` 32 passed, 3 failed; route stage 6.9 min
+     - +0.402 (top), +0.147 (tile), +0.531 (flat)
+     - 0.00
+     - +0.036 (top), +0.029 (tile), +0.021 (flat)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 257,413 (top), 377,595 (tile); power 103.698 mW
