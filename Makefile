@@ -11,6 +11,7 @@ include mk/supply.mk
 include mk/handoff_sdc.mk
 include mk/mutants.mk
 include mk/outline.mk
+include mk/coef_crc.mk
 
 # Checks run on every landing
 .PHONY: test

@@ -198,9 +198,10 @@ coefficient load check for release 1.2. The status column says what has run so f
        1.0.1: 103.514 mW). The first routed top read 104.547 mW; the tree builder's delay chain
        at the clk pin and the clock net splits then moved from 16x to 2x and 8x buffers
    * - DR19
-     - ``rst_n`` pulsed after write 300 of a 684-write load. The tables clear, IDLE returns,
-       writes 301 to 684 are answered OKAY, and COEF_CRC, never restarted, equals the CRC of the
-       whole image, while tiles 4 and 5 and most of tile 3 hold zeros and pass codes unchanged.
+     - ``rst_n`` pulsed after write 150 of the 342 writes of a full load. The tables clear, IDLE
+       returns, writes 151 to 342 are answered OKAY, and COEF_CRC, never restarted, equals the CRC
+       of the whole image, while tiles 3 to 5 and part of tile 2 hold zeros and pass codes
+       unchanged.
      - high
      - ``rst_n`` restarts COEF_CRC too. The core domain sends its reset state on one new wire from
        a synchronously reset register, since ``core_idle`` cannot tell a reset from a running row.

@@ -380,6 +380,25 @@ requirement. Assert both resets together to reset the whole macro. In ``scan_mod
 reach the flops straight, past the synchronizers. The reset simulation of the final netlist found
 all 12 control outputs known in all 124 samples after reset (``reset-sim``).
 
+Coefficient load check
+----------------------
+
+From release 1.2, COEF_CRC (0x010) lets software check a coefficient load without reading the
+chain back. The CRC is the CRC-32 of zlib and Ethernet over the data words that the macro accepted,
+each word taken as four bytes in little-endian order. The interface description gives its
+parameters and a worked example. To load the tables:
+
+#. Wait for STATUS.IDLE with CTRL.ENABLE clear.
+#. Write COEF_CRC with any value to restart it.
+#. Write the image to COEF_DATA, two 16-bit words a write (342 writes), each after the previous
+   response.
+#. Read COEF_CRC and compare it with ``crc32`` of the image as 1,368 bytes.
+
+A mismatch means that a write was refused, that the writes came out of order, or that ``rst_n``
+cleared the tables during the load. In each case restart and load again. You need not check each
+write's response when the CRC matches, because a write answered with SLVERR never enters it and a
+core reset restarts it. ID reads revision 0x02 on a macro that has COEF_CRC.
+
 Scan
 ----
 

@@ -140,9 +140,10 @@ beat per cycle and rows can follow each other with no gap. Each accepted beat th
 Configuration registers
 -----------------------
 
-The slave decodes ``axi_awaddr`` and ``axi_araddr`` in full. An address above 0x00C, or one whose
+The slave decodes ``axi_awaddr`` and ``axi_araddr`` in full. An address above 0x010, or one whose
 bits [1:0] are not zero, is answered with SLVERR, a read of it returns 0 and a write changes
-nothing. A write whose ``axi_wstrb`` is not 4'b1111 is answered with SLVERR and changes nothing.
+nothing. The first address answered with SLVERR above the registers is therefore 0x014, and 0x011
+is refused for its low bits. A write whose ``axi_wstrb`` is not 4'b1111 is answered with SLVERR and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +157,8 @@ nothing. A write whose ``axi_wstrb`` is not 4'b1111 is answered with SLVERR and 
    * - 0x000
      - ID
      - RO
-     - 0x5854_01SS
-     - [31:16] 0x5854, [15:8] revision 0x01, [7:0] SEGMENTS (0x08). A write is ignored and answered
+     - 0x5854_02SS
+     - [31:16] 0x5854, [15:8] revision 0x02, [7:0] SEGMENTS (0x08). A write is ignored and answered
        with OKAY.
    * - 0x004
      - CTRL
@@ -176,9 +177,62 @@ nothing. A write whose ``axi_wstrb`` is not 4'b1111 is answered with SLVERR and 
      - 0x0000_0000
      - Write: shifts [15:0] and then [31:16] into the coefficient chain. Read: the last two words
        that left the chain, the earlier one in [15:0]. Cleared by ``rst_n``.
+   * - 0x010
+     - COEF_CRC
+     - RO, W restarts
+     - 0x0000_0000
+     - [31:0] CRC-32 of the data of every COEF_DATA write answered OKAY since the last restart. A
+       write of any value restarts it. Restarted by ``cfg_rst_n`` and by ``rst_n``.
 
 STATUS.IDLE is 1 when the core domain is out of reset, CTRL.ENABLE is 0, no row is in progress and
 the pipeline, both skid buffers and the SRAM write buffer are empty.
+
+Release 1.1.1 has no COEF_CRC. Its ID reads revision 0x01 and it answers 0x010 with SLVERR.
+
+Coefficient image check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+COEF_CRC is the CRC-32 of the Ethernet standard, the same function as ``crc32`` of zlib:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - parameter
+     - value
+   * - polynomial
+     - 0x04C1_1DB7 (0xEDB8_8320 bit-reversed)
+   * - bit order
+     - each bit enters least significant bit first, input and output reflected
+   * - initial remainder
+     - 0xFFFF_FFFF, loaded by every restart
+   * - final inversion
+     - COEF_CRC reads the remainder XOR 0xFFFF_FFFF, so it reads 0x0000_0000 after a restart
+   * - data of one write
+     - the 32 bits of ``axi_wdata``, bit 0 first and bit 31 last, which is [15:0] (the first
+       shift) ahead of [31:16] (the second shift)
+
+A write's data therefore enters as four bytes in little-endian order, and after a series of
+COEF_DATA writes COEF_CRC equals ``crc32`` over their data laid out as 4 bytes a word in write
+order. COEF_CRC is updated once for each COEF_DATA write answered OKAY, in the ``cfg_clk`` cycle in
+which the response is decided, so a read that follows the response returns the updated value.
+A COEF_DATA write answered with SLVERR, and one dropped by ``cfg_rst_n``, leave it unchanged.
+
+Worked example, computed with Python's ``binascii.crc32``: after a restart, a COEF_DATA write of
+0x1234_5678 makes COEF_CRC read 0xAF6D_87D2 (``crc32`` of the bytes 78 56 34 12), and a second
+write of 0x9ABC_DEF0 makes it read 0x8682_9DEB (``crc32`` of 78 56 34 12 F0 DE BC 9A). For a
+check of the parameters alone, ``crc32`` of the ASCII string "123456789" is 0xCBF4_3926.
+
+To check a coefficient load, write COEF_CRC (any value) with STATUS.IDLE set, write the image to
+COEF_DATA, then read COEF_CRC and compare it with ``crc32`` of the image. A match means that every
+write was answered OKAY in order and that no core reset came between them. Restart and load again
+on a mismatch.
+
+Resets restart COEF_CRC as follows. ``cfg_rst_n`` resets it to 0x0000_0000 with the rest of the
+configuration block. ``rst_n`` restarts it as well, because a core reset clears the tables. The
+core domain tells the configuration block that it is in reset on one wire, from a flop that is
+reset with the core and sets one ``clk`` cycle after the core's reset is released. COEF_CRC is
+held at 0x0000_0000 while that flop is clear, so a reset of the core of any length restarts it.
 
 Transaction rules
 ~~~~~~~~~~~~~~~~~
@@ -226,6 +280,28 @@ has not been accepted, and must hold every valid low while ``cfg_rst_n`` is asse
        ROW_ERROR stays set.
    * - ID write
      - OKAY, no effect.
+   * - COEF_CRC write
+     - OKAY, whatever STATUS.IDLE says. COEF_CRC restarts and reads 0x0000_0000 in the next
+       transaction. The data and its strobes must be a full word, as for every register.
+   * - COEF_CRC read after a COEF_DATA write's response
+     - Returns the CRC including that write if it was answered OKAY, and without it if it was
+       answered SLVERR.
+   * - ``cfg_rst_n`` asserted during a COEF_DATA write
+     - The write is dropped without a response and COEF_CRC is 0x0000_0000 after the reset, even if
+       the write's shifts finish in the core.
+   * - ``rst_n`` alone, asserted and released between two COEF_DATA writes
+     - COEF_CRC restarts. Once IDLE is back, the writes that follow are answered OKAY and COEF_CRC
+       covers only them.
+   * - ``rst_n`` alone, asserted between the two shifts of a COEF_DATA write
+     - SLVERR for that write, and COEF_CRC restarts. It covers only the writes answered OKAY after
+       the reset.
+   * - access to COEF_CRC in the first ``cfg_clk`` cycle after ``cfg_rst_n`` or ``rst_n`` is
+       released
+     - A read returns OKAY and 0x0000_0000. A write returns OKAY and leaves 0x0000_0000.
+   * - read or write of 0x010
+     - OKAY, COEF_CRC.
+   * - read or write of 0x011 or 0x014
+     - SLVERR. A read returns 0, a write changes nothing and leaves COEF_CRC unchanged.
 
 A response comes at the earliest in the cycle after the transaction is accepted. A COEF_DATA write
 that is accepted with IDLE set is answered once its two shifts are done, within 8 ``cfg_clk``

@@ -278,8 +278,8 @@ Contents are not reset, and no first row reads them.
 Configuration
 -------------
 
-The AXI4-Lite slave runs on ``cfg_clk`` and holds CTRL.ENABLE, STATUS and the COEF_DATA path. The
-registers are listed in the interface description.
+The AXI4-Lite slave runs on ``cfg_clk`` and holds CTRL.ENABLE, STATUS, the COEF_DATA path and, from
+release 1.2, COEF_CRC. The registers are listed in the interface description.
 
 CTRL.ENABLE resets to 0, and no beat is accepted until software sets it. A row in progress runs to
 its end when ENABLE is cleared, and no further row starts. Because ``pix_in_ready`` comes from a
@@ -293,6 +293,16 @@ A COEF_DATA write takes effect only while IDLE is set. The core domain then make
 consecutive cycles, low half first, and the write is answered with OKAY after both. Any other
 COEF_DATA write, and any during a core reset, is answered with SLVERR and changes nothing. Once the
 two shifts have started they finish, whatever the configuration domain does.
+
+COEF_CRC lets software check a coefficient load without reading it back. It is a CRC-32 register
+in the configuration block, updated in the ``cfg_clk`` cycle that decides an OKAY response to a
+COEF_DATA write, over the write's 32 data bits, bit 0 first. The register holds the finished value,
+which is the running remainder inverted, so it resets to 0 and a read needs no inverter. All 32
+bits are computed in one cycle from the register and the held COEF_DATA word. The core domain
+sends its reset state on one wire, ``core_released``, from a flop beside the core's reset
+synchronizer that the synchronized core reset clears and that sets on the next ``clk`` edge after
+it is released. COEF_CRC is held at 0 while ``core_released`` is low. ``core_idle`` cannot serve
+instead, because it is also low during every row.
 
 Resets
 ------
@@ -317,11 +327,13 @@ leave reset in the same cycle as the top. In scan mode the port resets pass stra
        STATUS.ROW_ERROR and row history, and drops ``pix_in_ready`` and ``pix_out_valid``. IDLE
        reads 0 and COEF_DATA writes get SLVERR until the core is out of reset. A COEF_DATA write
        that waits for its shifts when the reset comes is answered with SLVERR. CTRL keeps its
-       value, so the next accepted beat starts a row at index 0.
+       value, so the next accepted beat starts a row at index 0. From release 1.2, COEF_CRC
+       restarts and reads 0 until the next COEF_DATA write answered OKAY.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - Clears CTRL.ENABLE and the AXI slave. A transaction in progress gets no response. The core
-       finishes the row in progress and then stops accepting beats. Shifts that have started
+     - Clears CTRL.ENABLE, COEF_CRC (from release 1.2) and the AXI slave. A transaction in
+       progress gets no response, and a COEF_DATA write that it drops leaves COEF_CRC at 0. The
+       core finishes the row in progress and then stops accepting beats. Shifts that have started
        finish. Tables, history and ROW_ERROR are kept.
 
 The minimum lengths cover the two synchronizer stages, and they let each domain see the other's
@@ -360,7 +372,9 @@ is a scan flop. A tile has 8 chains. The top's core chain ``i`` (0 to 7) runs fr
 through chain ``i`` of tiles 0 to 5, as the RTL connects them, and then through about 275 of the
 top's own ``clk`` flops to ``scan_out[i]``. Chain 8 holds the 75 ``cfg_clk`` flops, so no chain
 mixes clocks, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
-their test enable.
+their test enable. Release 1.2 adds the 32 COEF_CRC flops to the end of chain 8, which then holds
+107 flops, and ``core_released`` to the core chain that holds the core's reset synchronizer,
+between its two stages.
 
 Port budgets
 ------------
@@ -681,3 +695,84 @@ an enable from registers alone, because the enable's path from ``pix_in_valid`` 
 top after the gate was copied into every tile column. From the freeze on, an RTL change needs a
 reason from a timing or sign-off report, a review finding or a failing test, and is listed in this
 section with that reason.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds COEF_CRC (interface description, "Coefficient image check") as an ECO on the
+routed top of release 1.1.1, whose RTL, testbench, scripts and database stay as they are. The RTL
+and testbench changes are the patch ``eco/coef_crc.patch``, which ``make coef-crc-source`` applies
+to a copy in ``build/coef_crc/src``. The tile does not change. The patch changes ``xtc_config``
+and adds ``core_released`` to ``xtc_top``:
+
+- COEF_CRC, 32 flops on ``cfg_clk``, and ``crc_write``, which restarts the CRC in the cycle after
+  a COEF_CRC write is accepted. Restarting it in the cycle of the write put the AXI inputs, their
+  hold delays and the decode in front of all 32 flops, and the first routed trial missed setup by
+  1.48 ns on that path.
+- The decode of word addresses 0 to 4 (0x000 to 0x010) in place of 0 to 3, so every register
+  whose next state reads the decode changes, and ID's revision 0x02.
+- ``core_released``, one flop on ``clk`` beside the core's reset synchronizer.
+
+The ECO (``make coef-crc``, ``flow/xtc_top/coef_crc.tcl``) synthesizes the patched RTL with the
+frozen top's settings, and ``scripts/eco_patch_plan.py`` compares, register by register, the next
+state of every register of ``xtc_config`` and of ``core_released`` in the routed netlist with the
+patched synthesis, looking through buffers, hold delays and drive strengths. Each register whose
+next state changed, and each new register, takes its fan-in cone from the synthesis, and the old
+gates that nothing reads then are removed. The script places the new cells in the configuration
+block's region with every old cell fixed, adds the new flops to the scan chains and the clock tree,
+repairs the new nets with every untouched net held, and routes the changed nets incrementally.
+It repairs antennas, extracts the routed top, repairs setup and hold once more on that extraction,
+and fills. A database is written after each step (``7_1_netlist`` to ``7_5_route``, then
+``6_1_fill``).
+
+The ``cfg_clk`` tree has 16 leaf buffers for its 75 flops, four or five flops a leaf, under two
+split buffers that drive eight leaves each, the fanout limit of every cell in the kit's Liberty.
+The new flops therefore hang on a third split buffer on the tree's root net, with a leaf for each
+group of up to eight flops in turn from west to east (five leaves for 33 flops). The new branch has
+as many stages as the old ones, so it arrives in the same window.
+
+The ECO's own targets come from the plan that ``eco_patch_plan.py`` writes from the patched
+synthesis before the ECO runs (``build/coef_crc/plan/figures.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14
+
+   * - figure
+     - derivation
+     - bound
+   * - registers
+     - 70 of the 73 registers of ``xtc_config`` change their next state (all but
+       ``axi_awready``, ``axi_arready`` and ``axi_rvalid``), and 34 are new
+     - (input)
+   * - cells added
+     - 885 gates and 1 tie cell of the new cones, 34 flops, 6 clock cells (one split, five leaves),
+       24 buffers for the new nets over the fanout of 8, 68 hold delays (as many as the old cones
+       carried), and 10% of the cones (89) for repair on the routed extraction
+     - 1,107
+   * - cells removed
+     - the old gates that nothing reads once the changed registers take their new cones: 189
+       gates and 68 hold delays
+     - 257
+   * - cells moved
+     - every old cell is fixed while the new cells are placed and legalized
+     - 0
+   * - nets rerouted
+     - 1,018 new nets (cone outputs, flop outputs, clock, tie, fanout and hold buffers) and 381
+       old nets that gain or lose a pin (204 read by the new cones, 171 that lose loads, and the
+       reset, scan enable, chain and clock nets of the new flops), with half as many again for
+       the neighbours that the detailed router rips up and routes anew
+     - 2,100
+   * - die area
+     - unchanged, release 1.1's goal
+     - 7.9 mm2
+   * - power on the workload
+     - release 1.1.1's 103.698 mW and the new cells: 34 flops and 6 clock buffers on ``cfg_clk``
+       at 57.5 MHz (about 0.04 mW of clock power) and the CRC cones, which switch only during the
+       workload's coefficient load (about 0.03 mW), against release 1.1's goal
+     - 104.3 mW
+
+The [frozen] table of ``signoff/xtc_top_coef_crc.toml`` starts from the release 1.1.1 top as
+``make xtc_top-eco`` rebuilds it, and keeps ports, pins, pin order, outline, placement and the
+clock tree. Its exceptions are the new flops, the new clock cells and the 257 removed cells, whose
+list ``make coef-crc-except`` writes from the plan.

@@ -6,6 +6,8 @@ HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK ?= $(HANDOFF_ROOT)/build/handoff_work
 HANDOFF_THREADS ?= 2
 HANDOFF_PYTHON ?= python3
+HANDOFF_TOP_CONFIG ?= signoff/xtc_top.toml
+HANDOFF_TOP_ODB ?= $(HANDOFF_FROM)/xtc_top/results/ihp-sg13g2/xtc_top/eco/6_final.odb
 
 HANDOFF_TILE := $(HANDOFF_OUT)/xtc_tile
 HANDOFF_TOP := $(HANDOFF_OUT)/xtc_top
@@ -20,7 +22,7 @@ HANDOFF_TOP_RULES := --antenna --notch 1/5,1/3 --notch-tolerance 0.48,3.78
 .PHONY: handoff
 handoff:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py --root $(HANDOFF_ROOT) --source $(HANDOFF_FROM) \
-		--out $(HANDOFF_OUT) --work $(HANDOFF_WORK) --threads $(HANDOFF_THREADS)
+		--out $(HANDOFF_OUT) --work $(HANDOFF_WORK) --threads $(HANDOFF_THREADS) --top-config $(HANDOFF_TOP_CONFIG)
 	+$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/mk/handoff.mk check-handoff HANDOFF_OUT=$(HANDOFF_OUT)
 
 # Each level's pin order against its LEF, partners at one height, and the top's notch and antenna
@@ -45,6 +47,7 @@ test-check-handoff:
 .PHONY: test-handoff
 test-handoff:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/tests/cases/handoff_sources.py --handoff $(HANDOFF_ROOT)/scripts/handoff.py \
-		--root $(HANDOFF_ROOT) --source $(HANDOFF_FROM) --out $(HANDOFF_WORK)/sources --threads $(HANDOFF_THREADS)
+		--root $(HANDOFF_ROOT) --source $(HANDOFF_FROM) --out $(HANDOFF_WORK)/sources --threads $(HANDOFF_THREADS) \
+		--top-config $(HANDOFF_TOP_CONFIG)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/tests/cases/handoff_notch_cases.py --root $(HANDOFF_ROOT) \
-		--odb $(HANDOFF_FROM)/xtc_top/results/ihp-sg13g2/xtc_top/eco/6_final.odb --out $(HANDOFF_WORK)/notch
+		--odb $(HANDOFF_TOP_ODB) --out $(HANDOFF_WORK)/notch

@@ -10,7 +10,7 @@ HANDOFF_SDC_THREADS ?= 4
 compare-handoff-sdc:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/compare_handoff_sdc.py --root $(HANDOFF_ROOT) \
 		--source $(HANDOFF_SDC_FROM) --handoff $(HANDOFF_SDC_OUT) --work $(HANDOFF_SDC_WORK)/compare \
-		--threads $(HANDOFF_SDC_THREADS)
+		--threads $(HANDOFF_SDC_THREADS) --top-config $(HANDOFF_TOP_CONFIG)
 
 # The comparison on damaged copies of the top's functional SDC at the slow corner, each of which it
 # must fail, and on an intact copy
@@ -18,4 +18,5 @@ compare-handoff-sdc:
 test-compare-handoff-sdc:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/tests/cases/compare_handoff_sdc_cases.py \
 		--compare $(HANDOFF_ROOT)/scripts/compare_handoff_sdc.py --root $(HANDOFF_ROOT) \
-		--source $(HANDOFF_SDC_FROM) --handoff $(HANDOFF_SDC_OUT) --out $(HANDOFF_SDC_WORK)/cases
+		--source $(HANDOFF_SDC_FROM) --handoff $(HANDOFF_SDC_OUT) --out $(HANDOFF_SDC_WORK)/cases \
+		--top-config $(HANDOFF_TOP_CONFIG)

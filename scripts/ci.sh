@@ -31,6 +31,11 @@ step top_bench signoff run signoff/xtc_top.toml --only lock,design,bench,coverag
 step tile_bench signoff run signoff/xtc_tile.toml --only lock,design,bench,coverage -j 4 --out build/ci/so_tile_bench
 step top_mutants signoff run signoff/xtc_top.toml --only mutants -j 8 --out build/ci/so_top_mutants
 
+# Release 1.2's patched copy of the RTL, testbench and model
+step eco_source make --no-print-directory coef-crc-source
+step eco_bench signoff run signoff/xtc_top_coef_crc.toml --only lock,design,bench,coverage -j 4 --out build/ci/so_eco_bench
+step eco_mutants signoff run signoff/xtc_top_coef_crc.toml --only mutants -j 8 --out build/ci/so_eco_mutants
+
 # The tile's mutants are judged by make signoff, in the tile's whole sign-off run, and not here: the
 # sign-off command's proof of mutant 29 runs under a CPU limit of 20 s, and on this machine it took
 # 9 to 13 s in some runs and ran past the limit in others, one, two or eight proofs at a time,
@@ -46,6 +51,8 @@ step tile_views make --no-print-directory xtc_tile-abstract ABSTRACT_SOURCE=3_pl
 step lef_antenna_cases make --no-print-directory test-lef-antenna ANTENNA_TILE_STAGE=3_place
 step top_synth make --no-print-directory xtc_top-synth NUM_CORES=4
 step top_early signoff run signoff/xtc_top.toml --early build/xtc_top/results/ihp-sg13g2/xtc_top/base/1_2_yosys.v -j 4 --out build/ci/so_top_early
+step eco_synth make --no-print-directory coef-crc-synth NUM_CORES=4
+step eco_early signoff run signoff/xtc_top_coef_crc.toml --early build/xtc_top/results/ihp-sg13g2/xtc_top/coef_crc/1_2_yosys.v -j 4 --out build/ci/so_eco_early
 
 # Floorplan and scan targets, and the check's own failing cases
 step tile_floorplan make --no-print-directory xtc_tile-check

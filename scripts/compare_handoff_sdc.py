@@ -30,8 +30,9 @@ class Compare:
         self.work = Path(args.work).resolve()
         self.limit = args.limit_ps
         self.configs = {}
+        names = {"xtc_top": args.top_config}
         for level in args.levels:
-            with open(self.root / "signoff" / f"{level}.toml", "rb") as handle:
+            with open(self.root / names.get(level, f"signoff/{level}.toml"), "rb") as handle:
                 self.configs[level] = tomllib.load(handle)
 
     def resolve(self, name):
@@ -152,6 +153,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=handoff_sdc.CORNERS)
     parser.add_argument("--limit-ps", type=float, default=1.0)
+    parser.add_argument("--top-config", default="signoff/xtc_top.toml",
+                        help="the top's sign-off configuration, whose views are compared")
     args = parser.parse_args()
 
     compare = Compare(args)

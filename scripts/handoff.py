@@ -41,6 +41,7 @@ class Handoff:
         self.out = Path(args.out).resolve()
         self.work = Path(args.work).resolve()
         self.threads = args.threads
+        self.configs = {"xtc_top": args.top_config}
         self.origin = {}
         self.verdicts = {}
 
@@ -58,7 +59,8 @@ class Handoff:
 
     # Read a block's configuration and its sign-off report
     def load(self, block):
-        config_path = self.need(self.root / "signoff" / f"{block}.toml", f"{block}'s sign-off configuration")
+        config_name = self.configs.get(block, f"signoff/{block}.toml")
+        config_path = self.need(self.root / config_name, f"{block}'s sign-off configuration")
         with open(config_path, "rb") as handle:
             config = tomllib.load(handle)
         report_path = self.need(self.source / "signoff" / block / "report.json",
@@ -227,6 +229,8 @@ def main():
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
     parser.add_argument("--work", required=True, help="folder for the tools' logs")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--top-config", default="signoff/xtc_top.toml",
+                        help="the top's sign-off configuration, whose database is handed off")
     args = parser.parse_args()
 
     # Build beside the final folder and move it in place only once every step passed

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of both levels
+# Full sign-off of the tile and the ECO's top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,14 +30,16 @@ step() {
   grep -E '^(PASS|FAIL)|^SIGNOFF ' "$logs/$name.log" | sed 's/^/    /' | tail -n 40
 }
 
-# Build every level from its sources; nothing is judged without both
+# Build every level from its sources: the tile, the release 1.1.1 top and the release 1.2 ECO on it
 step build_tile make --no-print-directory xtc_tile-final xtc_tile-abstract NUM_CORES="$jobs"
 step build_top make --no-print-directory xtc_top-eco NUM_CORES="$jobs"
+step build_eco make --no-print-directory coef-crc NUM_CORES="$jobs"
 if [ "$failed" -ne 0 ]; then
   echo "[signoff] the build failed: ${failures[*]}"
   exit 1
 fi
-top_results=build/xtc_top/results/ihp-sg13g2/xtc_top/eco
+top_results=build/xtc_top/results/ihp-sg13g2/xtc_top/coef_crc
+top_config=signoff/xtc_top_coef_crc.toml
 tile_results=build/xtc_tile/results/ihp-sg13g2/xtc_tile/base
 
 # The sign-off command at each level, the tile first, since the top reads its verdict
@@ -51,22 +53,23 @@ if [ "$release" = 1 ]; then
 fi
 echo "[signoff] top_signoff: started"
 top_start=$SECONDS
-signoff run signoff/xtc_top.toml -j "$jobs" $record >"$logs/top_signoff.log" 2>&1 &
+signoff run "$top_config" -j "$jobs" $record >"$logs/top_signoff.log" 2>&1 &
 top_signoff=$!
 
 # The project's own checks on the final layouts
 step tile_clock make --no-print-directory xtc_tile-clock CLOCK_SOURCE=6_final
-step top_clock make --no-print-directory xtc_top-clock CLOCK_SOURCE=6_final
+step top_clock make --no-print-directory xtc_top-clock CLOCK_SOURCE=6_final CLOCK_VARIANT=coef_crc
 step tile_floorplan make --no-print-directory xtc_tile-check_final
 step top_floorplan_placed make --no-print-directory xtc_top-check
-step top_floorplan make --no-print-directory xtc_top-check_final
+step top_floorplan make --no-print-directory xtc_top-check_final FINAL_VARIANT=coef_crc
 step scan_flush make --no-print-directory scan-flush \
   SCAN_TOP_NETLIST="$top_results/6_final.v" SCAN_TILE_NETLIST="$tile_results/6_final.v"
-step reset_sim make --no-print-directory reset-sim RESET_TOP_FINAL="$(pwd)/$top_results/6_final.v"
+step reset_sim make --no-print-directory reset-sim RESET_TOP_NETLIST="$(pwd)/$top_results/1_2_yosys.v" \
+  RESET_TOP_FINAL="$(pwd)/$top_results/6_final.v"
 step topmetal2 make --no-print-directory check-topmetal2 GDS_TOP="$top_results/6_final.gds"
-step diodes make --no-print-directory count-diodes
+step diodes make --no-print-directory count-diodes ANTENNA_TOP_RESULTS="$(pwd)/$top_results"
 step prove_mutant29 make --no-print-directory prove-mutant29
-step supply_sources make --no-print-directory check-supply-sources
+step supply_sources make --no-print-directory check-supply-sources SUPPLY_ODB="$(pwd)/$top_results/6_final.odb" SUPPLY_CONFIG="$(pwd)/$top_config"
 step congestion_map make --no-print-directory congestion-map OUTLINE_PNG="$(pwd)/build/outline/xtc_top_congestion.png"
 step sram_paths make --no-print-directory sram-paths
 
@@ -74,7 +77,7 @@ step sram_paths make --no-print-directory sram-paths
 if [ "$release" = 1 ]; then
   echo "[signoff] top_release: started"
   top_release_start=$SECONDS
-  signoff run signoff/xtc_top.toml --release -j 4 --out build/signoff_release/xtc_top \
+  signoff run "$top_config" --release -j 4 --out build/signoff_release/xtc_top \
     >"$logs/top_release.log" 2>&1 &
   top_release=$!
 fi
@@ -87,7 +90,7 @@ step topmetal2_cases make --no-print-directory test-topmetal2
 step floorplan_cases make --no-print-directory test-check-floorplan
 step top_floorplan_cases make --no-print-directory test-check-floorplan-top
 step lef_antenna_cases make --no-print-directory test-lef-antenna
-step supply_sources_cases make --no-print-directory test-supply-sources
+step supply_sources_cases make --no-print-directory test-supply-sources SUPPLY_ODB="$(pwd)/$top_results/6_final.odb" SUPPLY_CONFIG="$(pwd)/$top_config"
 step prove_mutant29_cases make --no-print-directory test-prove-mutant29
 
 # Collect the top's sign-off, then time the hierarchy flat from both levels' extraction
@@ -121,11 +124,12 @@ if [ "$release" = 1 ]; then
   grep -E '^(FAIL|ERROR)|^SIGNOFF ' "$logs/top_release.log" | sed 's/^/    /' | tail -n 40
 fi
 
-# Hand-off views from the signed-off databases, and their checks
-step handoff make --no-print-directory handoff HANDOFF_THREADS=4
-step handoff_cases make --no-print-directory test-check-handoff test-handoff HANDOFF_THREADS=4
-step handoff_sdc make --no-print-directory compare-handoff-sdc
-step handoff_sdc_cases make --no-print-directory test-compare-handoff-sdc
+# Hand-off views from the signed-off databases, the top's from the ECO, and their checks
+handoff_top="HANDOFF_TOP_CONFIG=$top_config HANDOFF_TOP_ODB=$(pwd)/$top_results/6_final.odb"
+step handoff make --no-print-directory handoff HANDOFF_THREADS=4 $handoff_top
+step handoff_cases make --no-print-directory test-check-handoff test-handoff HANDOFF_THREADS=4 $handoff_top
+step handoff_sdc make --no-print-directory compare-handoff-sdc $handoff_top
+step handoff_sdc_cases make --no-print-directory test-compare-handoff-sdc $handoff_top
 
 echo "[signoff] failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"

@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--source", required=True, help="build folder with sign-off's results")
     parser.add_argument("--handoff", required=True, help="hand-off folder")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-config", default="signoff/xtc_top.toml")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     handoff = Path(args.handoff).resolve()
@@ -110,7 +111,7 @@ def main():
         print(f"[case] {name}: {count} files linked, expecting {wanted}", flush=True)
         command = [sys.executable, args.compare, "--root", args.root, "--source", args.source,
                    "--handoff", str(folder / "handoff"), "--work", str(folder / "work"),
-                   "--threads", str(args.threads), "--levels", LEVEL, "--modes", MODE, "--corners", CORNER]
+                   "--threads", str(args.threads), "--levels", LEVEL, "--modes", MODE, "--corners", CORNER, "--top-config", args.top_config]
         result = subprocess.run(command, capture_output=True, text=True)
         lines = [line for line in (result.stdout + result.stderr).splitlines() if re.match(r"(FAIL|PASS) ", line)]
         print("\n".join("    " + line for line in lines))

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--root", required=True)
     parser.add_argument("--source", required=True, help="a build folder with signed-off results")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-config", default="signoff/xtc_top.toml")
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
     source = Path(args.source).resolve()
@@ -122,7 +123,7 @@ def main():
         print(f"[case] {name}: {count} files linked, expecting '{expected}'", flush=True)
         command = [sys.executable, args.handoff, "--root", args.root, "--source", str(build),
                    "--out", str(out / name / "handoff"), "--work", str(out / name / "work"),
-                   "--threads", str(args.threads)]
+                   "--threads", str(args.threads), "--top-config", args.top_config]
         result = subprocess.run(command, capture_output=True, text=True)
         lines = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("FAIL")]
         print("\n".join("    " + line for line in lines))
