@@ -372,9 +372,10 @@ is a scan flop. A tile has 8 chains. The top's core chain ``i`` (0 to 7) runs fr
 through chain ``i`` of tiles 0 to 5, as the RTL connects them, and then through about 275 of the
 top's own ``clk`` flops to ``scan_out[i]``. Chain 8 holds the 75 ``cfg_clk`` flops, so no chain
 mixes clocks, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on
-their test enable. Release 1.2 adds the 32 COEF_CRC flops to the end of chain 8, which then holds
-107 flops, and ``core_released`` to the core chain that holds the core's reset synchronizer,
-between its two stages.
+their test enable. Release 1.2 adds the 33 new ``cfg_clk`` flops to the end of chain 8, which then holds
+108 flops (the CRC and ``crc_write``), and ``core_released`` to the core chain with the fewest
+top flops, after that chain's flop nearest to it, so that the core chains still differ by one flop
+at most.
 
 Port budgets
 ------------

@@ -455,7 +455,9 @@ if {$first_port_load ne ""} {
 puts "ECO: chain 8 continues from [$last_old getName] through [llength $crc_flops] CRC flops"
 dict set figures chain8_added [llength $crc_flops]
 
-# The core's reset state joins the core chain after the nearest flop of that chain
+# The core's reset state joins the shortest core chain, after that chain's flop nearest to it
+# The top's flops of chains 0 to 7 follow tile 5's chain outputs, and the floorplan check holds
+# their counts within one of each other.
 proc crc_clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL" && [set driver [crc_driver $net]] ne "NULL"} {
@@ -473,10 +475,50 @@ proc crc_clock_port {inst} {
   }
   return ""
 }
+# The next flop of a chain from a net, through buffers and hold delays
+proc crc_next_scan {net} {
+  foreach load [crc_loads $net] {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      return $inst
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set found [crc_next_scan [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+set last_tile ""
+foreach tile [xtc_macros xtc_tile] {
+  if {[xtc_instance_index [$tile getName]] == 5} {
+    set last_tile $tile
+  }
+}
+set chains [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set members {}
+  set net [[$last_tile findITerm "scan_out\[$chain\]"] getNet]
+  while {[set next [crc_next_scan $net]] ne ""} {
+    lappend members $next
+    set net [[$next findITerm Q] getNet]
+  }
+  dict set chains $chain $members
+}
+set shortest [lindex [lsort -integer [lmap {chain members} $chains {llength $members}]] 0]
+set candidates {}
+dict for {chain members} $chains {
+  if {[llength $members] == $shortest} {
+    lappend candidates {*}$members
+  }
+}
+puts "ECO: core chains hold [lmap {chain members} $chains {llength $members}] top flops"
 set released [dict get $registers core_released]
 set best ""
-dict for {name other} $registers {
-  if {$other eq $released || [$other findITerm Q] eq "NULL" || [[$other findITerm Q] getNet] eq "NULL"} {
+foreach other $candidates {
+  if {[[$other findITerm Q] getNet] eq "NULL"} {
     continue
   }
   set next_scan ""
