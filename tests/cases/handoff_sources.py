@@ -14,7 +14,7 @@ FOLDERS = [
     "signoff/xtc_tile/layout", "signoff/xtc_tile/parasitics",
     "signoff/xtc_top/layout", "signoff/xtc_top/parasitics",
     "xtc_tile/results/ihp-sg13g2/xtc_tile/base", "xtc_tile/views",
-    "xtc_top/results/ihp-sg13g2/xtc_top/eco",
+    "xtc_top/results/ihp-sg13g2/xtc_top/eco", "xtc_top/results/ihp-sg13g2/xtc_top/coef_crc",
 ]
 REPORTS = ["signoff/xtc_tile/report.json", "signoff/xtc_top/report.json"]
 
