@@ -208,7 +208,10 @@ coefficient load check for release 1.2. The status column says what has run so f
      - Bench run in the ECO's patch with ``rst_n`` alone between two COEF_DATA writes and between
        the two shifts of one, then the rest of the load, checking that COEF_CRC matches only the
        writes after the reset.
-     - open: belongs to release 1.2 (the functional ECO), not yet built
+     - passes: ``core_released`` restarts COEF_CRC; bench test ``crc_core_reset`` pulses ``rst_n``
+       between writes 170 and 171 of a full load and at each ``clk`` cycle 0 to 11 of one write
+       (SLVERR at 0 to 5, OKAY at 6 to 11), each followed by the rest of a load, and COEF_CRC
+       matches only the writes answered OKAY after the reset (release 1.2 run)
    * - DR20
      - The ``cfg_clk`` tree has about ten leaves for 75 flops. Hanging 32 more flops on them puts
        10 or 11 sinks on a leaf, over the fanout limit, while four new leaf buffers would fail the
@@ -219,7 +222,11 @@ coefficient load check for release 1.2. The status column says what has run so f
        and counted in the cells-added target.
      - The ECO's ``signoff`` run (frozen, electrical, clocks) and the project's clock script on the
        ECO's top for the ``cfg_clk`` window.
-     - open: belongs to release 1.2 (the functional ECO), not yet built
+     - passes, with a different tree: the routed tree has 16 leaves of four or five flops under
+       two split buffers that each drive eight leaves, the fanout limit, so the 33 new flops hang
+       on a third split on the root net with five leaves (specification, Release 1.2 ECO); the six
+       cells are listed as ``coef_crc_clk*`` under the [frozen] exceptions and counted in the
+       cells-added bound (release 1.2 run)
    * - DR21
      - The 165 um between the band's lower edge and the notch includes the 15.12 um clearance,
        and on the east row A, so 17 to 23 pins on each edge would still sit above the band and
@@ -242,4 +249,6 @@ coefficient load check for release 1.2. The status column says what has run so f
      - The decode keeps its rules: bits [1:0] must be zero, and word addresses from 0x014 answer
        SLVERR.
      - Bench accesses to 0x010, 0x011 and 0x014 in the ECO's patch.
-     - open: belongs to release 1.2 (the functional ECO), not yet built
+     - passes: bench test ``crc_decode`` reads and writes 0x010 (OKAY), 0x011 to 0x013, 0x014 and
+       aliases of 0x010 such as 0x110 and 0x810 (SLVERR, read data 0, no register changed), and
+       the ``axi`` run refuses 0x011 and 0x013 (release 1.2 run)

@@ -7,8 +7,10 @@ holds six hardened tiles (``xtc_tile``) along its south edge with six 512x64 SRA
 function, ports and registers are in the Pollux-XTC specification and the Pollux-XTC interface
 description. This guide covers what you need to place, power, clock, reset and test the macro.
 
-Every figure here comes from run ``release_1_1_1`` (commit ``7b0d42f``, a clean-checkout
-``make signoff``) unless a table names another source. The figures that follow from the outline
+Every figure here comes from run ``release_1_2`` (commit ``ca9e205``, a clean-checkout
+``make signoff``) unless a table names another source. Release 1.2 is the release 1.1.1 layout
+with COEF_CRC added by an ECO, and its sign-off did not pass (README, status), so it has no
+hand-off from that run. The figures that follow from the outline
 are kept in the floorplan table below.
 
 Outline and floorplan
@@ -21,7 +23,7 @@ top-level registers. SRAMs 1 to 5 sit in a row on the band east of the notch, an
 SRAM 1, with the configuration block east of it under the AXI4-Lite pins. Coordinates are in um
 from the macro's origin at its southwest corner.
 
-.. list-table:: Floorplan figures (run ``release_1_1_1``, measured on the final top database)
+.. list-table:: Floorplan figures (run ``release_1_2``, measured on the final top database)
    :header-rows: 1
    :widths: 36 64
 
@@ -157,11 +159,11 @@ along the straps is then part of the figure. The tile is fed over its Metal5 pin
      - tile, at most 1%
      - worst point in the top
    * - ``VDD``
-     - 1.269% (15.2 mV)
+     - 1.271% (15.2 mV)
      - 0.075%
      - tile 3, (3030.48, 438.48)
    * - ``VSS``
-     - 1.281% (15.4 mV)
+     - 1.282% (15.4 mV)
      - 0.115%
      - tile 3, (3030.48, 413.28)
 
@@ -209,20 +211,20 @@ arrival window, 0.3 ns.
      - slow: min, mean, max (ns)
      - fast: min, mean, max (ns)
    * - tile clock pins
-     - 1.236, 1.284, 1.328
-     - 0.580, 0.615, 0.649
+     - 1.237, 1.285, 1.329
+     - 0.580, 0.615, 0.650
    * - tile registers (pin plus the tile's own)
-     - 2.506, 2.774, 2.913
-     - 1.136, 1.267, 1.347
+     - 2.507, 2.775, 2.914
+     - 1.136, 1.267, 1.348
    * - top registers on ``clk``
-     - 2.539, 2.832, 3.205
+     - 2.542, 2.833, 3.205
      - 1.076, 1.304, 1.619
-   * - ``cfg_clk`` registers
-     - 2.735, 2.741, 2.745
-     - 1.349, 1.357, 1.361
+   * - ``cfg_clk`` registers (108, the 33 of the ECO's branch included)
+     - 2.702, 2.745, 2.765
+     - 1.339, 1.359, 1.371
    * - SRAM clock pins
-     - 2.507, 2.607, 2.754
-     - 1.105, 1.201, 1.264
+     - 2.509, 2.608, 2.755
+     - 1.106, 1.202, 1.264
 
 The port budgets count from the mean clock arrival at the registers of each clock, taken midway
 between the early and late arrival. Sign-off measured it as follows, and the hand-off repeats it
@@ -237,13 +239,13 @@ of 0.1 ns.
      - typical (ns)
      - fast (ns)
    * - ``clk``
-     - 2.762
-     - 1.767
-     - 1.210
+     - 2.763
+     - 1.768
+     - 1.211
    * - ``cfg_clk``
-     - 2.438
-     - 1.578
-     - 1.102
+     - 2.443
+     - 1.579
+     - 1.103
 
 Your clock tree must treat the macro's ``clk`` and ``cfg_clk`` pins as sinks with these insertion
 delays (for ``cfg_clk``, less the 0.1 ns of the window), so that the chip's registers that exchange
@@ -414,12 +416,12 @@ through chain ``i`` of tiles 0 to 5 and then through the top's own flops. Chain 
      - flops
      - in the tiles
      - in the top
-   * - 0, 2, 5
+   * - 0, 2
      - ``clk``
      - 2,716
      - 2,442
      - 274
-   * - 1, 3, 6, 7
+   * - 1, 3, 5, 6, 7
      - ``clk``
      - 2,717
      - 2,442
@@ -431,11 +433,11 @@ through chain ``i`` of tiles 0 to 5 and then through the top's own flops. Chain 
      - 275
    * - 8
      - ``cfg_clk``
-     - 75
+     - 108
      - 0
-     - 75
+     - 108
 
-The 21,802 flops are each on exactly one chain, and every chain flushed clean in a two-state and a
+The 21,836 flops are each on exactly one chain, and every chain flushed clean in a two-state and a
 four-state simulation. To shift, hold ``scan_en`` and ``scan_mode`` high and ``rst_n`` and
 ``cfg_rst_n`` high, and run both clocks at 20 MHz with ``cfg_clk`` inside the same arrival window
 against ``clk``. A full load takes 2,717 shift cycles. In functional use both ``scan_en`` and
@@ -493,7 +495,7 @@ figures on its own layer.
    * - ``xtc_top.MODE.CORNER.sdc``
      - ``func``, ``shift`` at each corner
      - the project's SDC, port by port on the signed-off top (``compare-handoff-sdc``), which
-       sign-off timed with setup +0.252 ns (slow) and hold +0.012 ns (fast)
+       sign-off timed with setup +0.401 ns (slow) and hold +0.009 ns (fast)
    * - ``xtc_top.pins.csv``, ``xtc_top.clock_arrival.csv``, ``xtc_top.reference_pins.csv``
      -
      - the final database and the sign-off report they were written from
@@ -521,13 +523,13 @@ ideal clocks it adds the latency at the tile pins at the clock net's slew, which
 the views whose latency is the value at the smallest slew, and those copies are not handed off.
 
 Time the macro at the chip level flat, from both levels' netlists and SPEF (each tile's with
-``read_spef -path``). Flat timing met every corner and mode, with setup +0.531 ns at the slow
-corner and hold +0.021 ns at the fast corner (``flat-timing``).
+``read_spef -path``). Flat timing met every corner and mode, with setup +0.530 ns at the slow
+corner and hold +0.009 ns at the fast corner (``flat-timing``).
 
 Power
 -----
 
-The workload bench (``test=workload``, 75.4 us at 115 MHz) gave 103.7 mW at the
+The workload bench (``test=workload``, 75.5 us at 115 MHz) gave 103.8 mW at the
 typical corner, about 86 mA from 1.2 V, of which the six tiles and six SRAMs take 80.0 mW. Each
 tile takes 11.05 mW in its own run, and the switching of the top's nets that the tiles drive adds
 0.21 mW in all. The activity comes from a simulation without cell delays, so glitch power is not
@@ -538,7 +540,8 @@ Open items
 
 - The constraints time the functional and shift modes only. A capture cycle with ``scan_mode``
   high and ``scan_en`` low is not constrained.
-- Flat hold slack at the fast corner is +0.021 ns, on ``pix_in_data[36]`` into the sequencer. The chip's own variation model must not be
+- Flat hold slack at the fast corner is +0.009 ns, from the coefficient read-back register on
+  ``clk`` to AXI read data on ``cfg_clk``, a path that the ECO rebuilt. The chip's own variation model must not be
   more pessimistic than the 5% OCV that the macro was closed with.
 - The LEF's antenna figures are gate and diffusion areas only, with no partial metal areas. The
   tile's ``scan_mode`` pin drives no gate inside the tile, so its LEF gives that pin a diffusion
@@ -548,6 +551,8 @@ Open items
 - The hand-off SDC files were read by OpenSTA and OpenROAD only. Register names that hold
   brackets are written in braces, as OpenSTA writes them, and another timer may need them escaped.
 - Sign-off proves the tile's mutant 29 (a pipeline register of lane 1's gain table left without
-  reset) equivalent under a CPU-time limit of 20 s, and used 10.1 to 10.6 s on a quiet machine. On
-  a loaded machine the proof can end undecided, and the tile's mutants check then falls to 83.3%
-  against 85%. An own proof (``make prove-mutant29``) shows the mutant equivalent from reset.
+  reset) equivalent under a CPU-time limit of 20 s, and used 10.1 to 10.6 s on a quiet machine. The
+  proof can end undecided, on that limit or on its limit of 8 timeframes, and the tile's mutants
+  check then falls to 83.3% against 85%. In run ``release_1_2`` both of the tile's runs ended it
+  undecided, so neither level signed off and the hand-off was not built. An own proof
+  (``make prove-mutant29``) shows the mutant equivalent from reset.

@@ -216,7 +216,8 @@ A write's data therefore enters as four bytes in little-endian order, and after 
 COEF_DATA writes COEF_CRC equals ``crc32`` over their data laid out as 4 bytes a word in write
 order. COEF_CRC is updated once for each COEF_DATA write answered OKAY, in the ``cfg_clk`` cycle in
 which the response is decided, so a read that follows the response returns the updated value.
-A COEF_DATA write answered with SLVERR, and one dropped by ``cfg_rst_n``, leave it unchanged.
+A COEF_DATA write answered with SLVERR leaves it unchanged. One dropped by ``cfg_rst_n`` leaves it
+at 0x0000_0000 after the reset, even if the write's shifts finish in the core.
 
 Worked example, computed with Python's ``binascii.crc32``: after a restart, a COEF_DATA write of
 0x1234_5678 makes COEF_CRC read 0xAF6D_87D2 (``crc32`` of the bytes 78 56 34 12), and a second

@@ -695,7 +695,9 @@ The RTL is frozen at commit ``5150d85``. Its last change gave the input skid reg
 an enable from registers alone, because the enable's path from ``pix_in_valid`` missed setup at the
 top after the gate was copied into every tile column. From the freeze on, an RTL change needs a
 reason from a timing or sign-off report, a review finding or a failing test, and is listed in this
-section with that reason.
+section with that reason. Release 1.2 changes ``xtc_config`` and ``xtc_top`` for the coefficient
+load check only through the patch of its ECO (Release 1.2 ECO, below), so the committed RTL stays
+release 1.1.1's.
 
 Release 1.2 ECO
 ---------------
@@ -776,4 +778,6 @@ synthesis before the ECO runs (``build/coef_crc/plan/figures.txt``):
 The [frozen] table of ``signoff/xtc_top_coef_crc.toml`` starts from the release 1.1.1 top as
 ``make xtc_top-eco`` rebuilds it, and keeps ports, pins, pin order, outline, placement and the
 clock tree. Its exceptions are the new flops, the new clock cells and the 257 removed cells, whose
-list ``make coef-crc-except`` writes from the plan.
+list ``make coef-crc-except`` writes from the plan. In run ``release_1_2`` the ECO added 1,014
+cells, removed 257, resized and moved none and rerouted 1,671 nets, and the top's workload power
+rose by 0.083 mW to 103.781 mW.

@@ -249,3 +249,49 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (kit deck with extra rules)
      - 257,413 (top), 377,595 (tile); power 103.698 mW
+   * - ``coef_crc`` trial 1
+     - release 1.2 ECO on release 1.1.1's top, CRC restarted in the cycle of a COEF_CRC write;
+       routed, the ECO's own extraction gave -1.48 ns from ``axi_awvalid`` to the CRC flops
+     - -1.482 (ECO extraction)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - ``coef_crc`` trial 2
+     - restart registered; new cells legalized from their mean places, spread over 793 x 291 um;
+       sign-off failed slack and electrical (slew 5.832 ns, 500.3 fF)
+     - -2.531 (top)
+     - not read (22 endpoints)
+     - +0.005 (top)
+     - 0
+     - not run
+     - not read
+   * - ``coef_crc`` trial 3
+     - the global placer spreads the new cells first; SIGNOFF PASS xtc_top with DRC and LVS
+       (32 passed); the floorplan check failed scan balance (276 against 274 top flops)
+     - +0.402 (top), +0.531 (flat)
+     - 0.00
+     - +0.011 (top), +0.011 (flat)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 267,300 (top); power 103.78 mW
+   * - ``coef_crc`` trial 4
+     - ``core_released`` on a chain with the fewest top flops; floorplan check passes; figures
+       recorded in ``runs/signoff.csv``
+     - +0.401 (top)
+     - 0.00
+     - +0.014 (top)
+     - 0
+     - not run
+     - 267,325 (top); power 103.78 mW
+   * - ``release_1_2``
+     - clean checkout of ``ca9e205``: tile, release 1.1.1 top and the COEF_CRC ECO to GDS; both tile
+       runs failed mutants (mutant 29's proof undecided), both top runs failed ``levels`` alone;
+       hand-off not built; ``make signoff`` 28 passed, 8 failed, 146 min
+     - +0.401 (top), +0.147 (tile), +0.530 (flat)
+     - 0.00
+     - +0.009 (top), +0.029 (tile), +0.009 (flat)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 267,303 (top), 377,595 (tile); power 103.781 mW
