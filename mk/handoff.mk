@@ -9,6 +9,11 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_TOP_CONFIG ?= signoff/xtc_top.toml
 HANDOFF_TOP_ODB ?= $(HANDOFF_FROM)/xtc_top/results/ihp-sg13g2/xtc_top/eco/6_final.odb
 
+# Blocks whose FAIL verdict the views may still come from, as BLOCK:CHECK[,CHECK], empty for a
+# signed-off hand-off. The MANIFEST then marks them as not signed off.
+HANDOFF_ACCEPT_FAIL ?=
+HANDOFF_ACCEPT := $(foreach entry,$(HANDOFF_ACCEPT_FAIL),--accept-fail $(entry))
+
 HANDOFF_TILE := $(HANDOFF_OUT)/xtc_tile
 HANDOFF_TOP := $(HANDOFF_OUT)/xtc_top
 HANDOFF_CHECK := $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/check_handoff.py
@@ -22,7 +27,8 @@ HANDOFF_TOP_RULES := --antenna --notch 1/5,1/3 --notch-tolerance 0.48,3.78
 .PHONY: handoff
 handoff:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py --root $(HANDOFF_ROOT) --source $(HANDOFF_FROM) \
-		--out $(HANDOFF_OUT) --work $(HANDOFF_WORK) --threads $(HANDOFF_THREADS) --top-config $(HANDOFF_TOP_CONFIG)
+		--out $(HANDOFF_OUT) --work $(HANDOFF_WORK) --threads $(HANDOFF_THREADS) --top-config $(HANDOFF_TOP_CONFIG) \
+		$(HANDOFF_ACCEPT)
 	+$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/mk/handoff.mk check-handoff HANDOFF_OUT=$(HANDOFF_OUT)
 
 # Each level's pin order against its LEF, partners at one height, and the top's notch and antenna
@@ -48,6 +54,6 @@ test-check-handoff:
 test-handoff:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/tests/cases/handoff_sources.py --handoff $(HANDOFF_ROOT)/scripts/handoff.py \
 		--root $(HANDOFF_ROOT) --source $(HANDOFF_FROM) --out $(HANDOFF_WORK)/sources --threads $(HANDOFF_THREADS) \
-		--top-config $(HANDOFF_TOP_CONFIG)
+		--top-config $(HANDOFF_TOP_CONFIG) $(HANDOFF_ACCEPT)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/tests/cases/handoff_notch_cases.py --root $(HANDOFF_ROOT) \
 		--odb $(HANDOFF_TOP_ODB) --out $(HANDOFF_WORK)/notch

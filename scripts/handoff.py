@@ -44,6 +44,10 @@ class Handoff:
         self.configs = {"xtc_top": args.top_config}
         self.origin = {}
         self.verdicts = {}
+        self.accepted = {}
+        for entry in args.accept_fail:
+            block, _, checks = entry.partition(":")
+            self.accepted[block] = sorted(check for check in checks.split(",") if check)
 
     # Paths in the configurations name the build folder, which the source folder stands for
     def resolve(self, name):
@@ -68,10 +72,23 @@ class Handoff:
         with open(report_path) as handle:
             report = json.load(handle)
         if report.get("verdict") != "PASS":
-            raise HandoffError(f"{block}'s sign-off verdict is {report.get('verdict')}, and only PASS is signed off")
+            self.accept_failure(block, report)
         self.verdicts[block] = report
         say(f"{block}: SIGNOFF {report['verdict']} in {report_path}")
         return config, report
+
+    # Views from a FAIL verdict only where every failed check was named, and the run ran every check
+    def accept_failure(self, block, report):
+        verdict = report.get("verdict")
+        accepted = self.accepted.get(block)
+        if not accepted:
+            raise HandoffError(f"{block}'s sign-off verdict is {verdict}, and only PASS is signed off")
+        failed = sorted(name for name, check in report.get("checks", {}).items() if check.get("status") not in ("pass", "n/a"))
+        if verdict != "FAIL" or report.get("not_run") or not failed or failed != accepted:
+            raise HandoffError(f"{block}'s sign-off verdict is {verdict} (failed: {', '.join(failed) or 'none'}; "
+                               f"not run: {', '.join(report.get('not_run', [])) or 'none'}), and --accept-fail "
+                               f"names only {', '.join(accepted)}")
+        say(f"{block}: SIGNOFF FAIL on {', '.join(failed)} alone, built with --accept-fail: NOT SIGNED OFF")
 
     # A source must carry the content that sign-off read
     def signed(self, report, name, what):
@@ -211,7 +228,11 @@ class Handoff:
         lines = ["# Pollux-XTC hand-off, written by scripts/handoff.py",
                  f"# source {self.source}"]
         for block, report in self.verdicts.items():
-            lines.append(f"# {block}: SIGNOFF {report['verdict']}, signoff {report.get('version', '?')}")
+            if report["verdict"] == "PASS":
+                lines.append(f"# {block}: SIGNOFF PASS, signoff {report.get('version', '?')}")
+            else:
+                lines.append(f"# {block}: SIGNOFF {report['verdict']} (failed: {', '.join(self.accepted[block])}), "
+                             f"signoff {report.get('version', '?')}, NOT SIGNED OFF, built with --accept-fail")
         lines.append("# sha256 bytes file source")
         files = sorted(path for path in self.out.rglob("*") if path.is_file() and path.name != "MANIFEST")
         for path in files:
@@ -231,6 +252,9 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--top-config", default="signoff/xtc_top.toml",
                         help="the top's sign-off configuration, whose database is handed off")
+    parser.add_argument("--accept-fail", action="append", default=[], metavar="BLOCK:CHECK[,CHECK]",
+                        help="build from a FAIL verdict of BLOCK whose failed checks are exactly these; "
+                             "the views are then not signed off, and the MANIFEST says so")
     args = parser.parse_args()
 
     # Build beside the final folder and move it in place only once every step passed

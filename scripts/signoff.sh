@@ -5,6 +5,11 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 jobs=${SIGNOFF_JOBS:-8}
+# The tile's runs keep 8 threads, since mutant 29's proof decided in one of three idle runs at each
+# of 1, 2, 4 and 8 threads and fewer threads only lengthened the runs (runs/tile_mutants.rst)
+tile_jobs=${SIGNOFF_TILE_JOBS:-8}
+quiet_load=${SIGNOFF_QUIET_LOAD:-1.0}
+handoff_accept=${SIGNOFF_HANDOFF_ACCEPT_FAIL:-}
 record=${SIGNOFF_RECORD:+--record}
 release=${SIGNOFF_RELEASE:-0}
 logs=build/signoff_all
@@ -30,6 +35,43 @@ step() {
   grep -E '^(PASS|FAIL)|^SIGNOFF ' "$logs/$name.log" | sed 's/^/    /' | tail -n 40
 }
 
+# Time of sign-off's proofs of the tile's mutants 15 and 29 in one run
+proof_times() {
+  local proofs=$1/mutants/proofs
+  local mutant
+  local line
+  for mutant in 15 29; do
+    line=$(grep -h "Networks are equivalent" "$proofs/proof$mutant.log" 2>/dev/null | tail -n 1)
+    if [ -n "$line" ]; then
+      echo "    proof of mutant $mutant: equivalent, $(echo "$line" | sed -E 's/.*Time = *([0-9.]+) sec.*/\1 s/')"
+    elif [ -f "$proofs/proof$mutant.log" ]; then
+      echo "    proof of mutant $mutant: undecided (no 'Networks are equivalent' line)"
+    else
+      echo "    proof of mutant $mutant: no log"
+    fi
+  done
+}
+
+# Wait for a quiet machine, at most three hours
+# Sign-off proves the tile's mutants under a CPU-time limit of 20 s, and other work on the machine
+# stretches those proofs, so the tile's runs start only once the one-minute load is under a core.
+wait_quiet() {
+  local start=$SECONDS
+  local load
+  while true; do
+    load=$(cut -d' ' -f1 /proc/loadavg)
+    if awk -v load="$load" -v limit="$quiet_load" 'BEGIN { exit !(load < limit) }'; then
+      echo "[signoff] machine quiet after $((SECONDS - start)) s (load $load)"
+      return
+    fi
+    if [ $((SECONDS - start)) -ge 10800 ]; then
+      echo "[signoff] machine not quiet after $((SECONDS - start)) s (load $load); the tile's runs go on"
+      return
+    fi
+    sleep 30
+  done
+}
+
 # Build every level from its sources: the tile, the release 1.1.1 top and the release 1.2 ECO on it
 step build_tile make --no-print-directory xtc_tile-final xtc_tile-abstract NUM_CORES="$jobs"
 step build_top make --no-print-directory xtc_top-eco NUM_CORES="$jobs"
@@ -44,12 +86,15 @@ tile_results=build/xtc_tile/results/ihp-sg13g2/xtc_tile/base
 
 # The sign-off command at each level, the tile first, since the top reads its verdict
 # The top's run is mostly its DRC, over an hour, so the own checks that read only the flow's
-# results run beside it, and flat timing, which reads its extraction, after it. The release runs,
-# where asked for, keep out of the plain runs' mutants, whose equivalence proofs time out on a
-# loaded machine: the tile's comes straight after its plain run, the top's after the own checks.
-step tile_signoff signoff run signoff/xtc_tile.toml -j "$jobs" $record
+# results run beside it, and flat timing, which reads its extraction, after it. Both tile runs
+# have the machine to themselves, because their mutant proofs run under a CPU-time limit. The
+# top's release run comes after the own checks.
+wait_quiet
+step tile_signoff signoff run signoff/xtc_tile.toml -j "$tile_jobs" $record
+proof_times build/signoff/xtc_tile
 if [ "$release" = 1 ]; then
-  step tile_release signoff run signoff/xtc_tile.toml --release -j "$jobs" --out build/signoff_release/xtc_tile
+  step tile_release signoff run signoff/xtc_tile.toml --release -j "$tile_jobs" --out build/signoff_release/xtc_tile
+  proof_times build/signoff_release/xtc_tile
 fi
 echo "[signoff] top_signoff: started"
 top_start=$SECONDS
@@ -126,8 +171,12 @@ fi
 
 # Hand-off views from the signed-off databases, the top's from the ECO, and their checks
 handoff_top="HANDOFF_TOP_CONFIG=$top_config HANDOFF_TOP_ODB=$(pwd)/$top_results/6_final.odb"
-step handoff make --no-print-directory handoff HANDOFF_THREADS=4 $handoff_top
-step handoff_cases make --no-print-directory test-check-handoff test-handoff HANDOFF_THREADS=4 $handoff_top
+if [ -n "$handoff_accept" ]; then
+  echo "[signoff] the hand-off may come from FAIL verdicts on $handoff_accept alone, and is then not signed off"
+fi
+step handoff make --no-print-directory handoff HANDOFF_THREADS=4 $handoff_top HANDOFF_ACCEPT_FAIL="$handoff_accept"
+step handoff_cases make --no-print-directory test-check-handoff test-handoff HANDOFF_THREADS=4 $handoff_top \
+  HANDOFF_ACCEPT_FAIL="$handoff_accept"
 step handoff_sdc make --no-print-directory compare-handoff-sdc $handoff_top
 step handoff_sdc_cases make --no-print-directory test-compare-handoff-sdc $handoff_top
 

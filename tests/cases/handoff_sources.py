@@ -30,6 +30,15 @@ def set_verdict(path, verdict):
     path.write_text(json.dumps(report))
 
 
+def fail_checks(path, names):
+    report = json.loads(path.read_text())
+    report["verdict"] = "FAIL"
+    for name in names:
+        report["checks"][name]["status"] = "fail"
+    path.unlink()
+    path.write_text(json.dumps(report))
+
+
 def drop_figure(path, name):
     report = json.loads(path.read_text())
     del report["figures"][name]
@@ -58,7 +67,8 @@ CASES = [
      r"FAIL handoff: xtc_tile's sign-off extraction at typ_1p20V_25C is missing: "),
     ("top_signoff_open",
      lambda build: set_verdict(build / "signoff/xtc_top/report.json", "OPEN"),
-     r"FAIL handoff: xtc_top's sign-off verdict is OPEN, and only PASS is signed off$"),
+     r"FAIL handoff: xtc_top's sign-off verdict is OPEN(, and only PASS is signed off| \(failed: .*\), "
+     r"and --accept-fail names only .*)$"),
     ("tile_gds_rebuilt",
      lambda build: replace_file(build / "xtc_tile/results/ihp-sg13g2/xtc_tile/base/6_final.gds", "rebuilt\n"),
      r"FAIL handoff: xtc_tile's GDS \(.*\) differs from the file that xtc_tile's sign-off read$"),
@@ -71,6 +81,24 @@ CASES = [
     ("top_netlist_missing",
      lambda build: remove(build / "signoff/xtc_top/layout/final.pg.v"),
      r"FAIL handoff: xtc_top's netlist from sign-off is missing: "),
+]
+
+# Cases of a FAIL verdict, run with and without --accept-fail: name, damage, the option, FAIL line
+VERDICT_CASES = [
+    ("tile_fail_not_accepted",
+     lambda build: fail_checks(build / "signoff/xtc_tile/report.json", ["mutants"]),
+     [],
+     r"FAIL handoff: xtc_tile's sign-off verdict is FAIL, and only PASS is signed off$"),
+    ("tile_fail_beyond_accepted",
+     lambda build: fail_checks(build / "signoff/xtc_tile/report.json", ["mutants", "drc"]),
+     ["--accept-fail", "xtc_tile:mutants"],
+     r"FAIL handoff: xtc_tile's sign-off verdict is FAIL \(failed: drc, mutants; not run: none\), "
+     r"and --accept-fail names only mutants$"),
+    ("top_fail_other_check",
+     lambda build: fail_checks(build / "signoff/xtc_top/report.json", ["lvs"]),
+     ["--accept-fail", "xtc_tile:mutants", "--accept-fail", "xtc_top:levels"],
+     r"FAIL handoff: xtc_top's sign-off verdict is FAIL \(failed: (levels, )?lvs; not run: none\), "
+     r"and --accept-fail names only levels$"),
 ]
 
 
@@ -101,6 +129,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--top-config", default="signoff/xtc_top.toml")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--accept-fail", action="append", default=[],
+                        help="passed on to the hand-off in the cases of damaged sources")
     args = parser.parse_args()
     source = Path(args.source).resolve()
     out = Path(args.out)
@@ -111,7 +141,9 @@ def main():
         return 1
     passed = 0
     failed = 0
-    for name, damage, expected in CASES:
+    accept = [option for entry in args.accept_fail for option in ("--accept-fail", entry)]
+    cases = [(name, damage, accept, expected) for name, damage, expected in CASES] + VERDICT_CASES
+    for name, damage, options, expected in cases:
         build = out / name / "build"
         count = mirror(source, build)
         try:
@@ -123,7 +155,7 @@ def main():
         print(f"[case] {name}: {count} files linked, expecting '{expected}'", flush=True)
         command = [sys.executable, args.handoff, "--root", args.root, "--source", str(build),
                    "--out", str(out / name / "handoff"), "--work", str(out / name / "work"),
-                   "--threads", str(args.threads), "--top-config", args.top_config]
+                   "--threads", str(args.threads), "--top-config", args.top_config, *options]
         result = subprocess.run(command, capture_output=True, text=True)
         lines = [line for line in (result.stdout + result.stderr).splitlines() if line.startswith("FAIL")]
         print("\n".join("    " + line for line in lines))

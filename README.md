@@ -109,16 +109,17 @@ unless the run column names another. The top's figures are the ECO's.
 | command | what it does |
 |---|---|
 | `make test` | the checks run on every landing (`scripts/ci.sh`): `signoff` lock, design, bench and coverage at both levels and on the ECO's patched copy, the mutants of the top and of the patched copy (the tile's are judged in `make signoff` only, since sign-off's proof of the tile's mutant 29 ends undecided at random on its CPU limit; `prove-mutant29` stands in), the tile through global placement with its constraint and supply checks, early sign-off of both levels and of the patched synthesis, the tile views from the placed tile, the floorplan and scan check of the placed tile and of the top placed on the tile's placed views with their failing cases, the four-state reset simulation of the synthesized netlists, the proof of the tile's mutant 29, and the failing cases of the own checks that need no layout |
-| `make signoff` | the tile, the release 1.1.1 top and the release 1.2 ECO from their sources to GDS, `signoff run` on `signoff/xtc_tile.toml` and on the ECO's `signoff/xtc_top_coef_crc.toml`, every own check on the ECO's top with its failing cases and the hand-off from the ECO (`scripts/signoff.sh`, about 150 minutes on 8 cores, most of it the top's DRC); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds `signoff run --release` at both levels, whose `record` check compares with `runs/signoff.csv` as committed, so a release commit carries the figures of its layouts |
+| `make signoff` | the tile, the release 1.1.1 top and the release 1.2 ECO from their sources to GDS, `signoff run` on `signoff/xtc_tile.toml` and on the ECO's `signoff/xtc_top_coef_crc.toml`, every own check on the ECO's top with its failing cases and the hand-off from the ECO (`scripts/signoff.sh`, about 150 minutes on 8 cores, most of it the top's DRC); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` adds `signoff run --release` at both levels, whose `record` check compares with `runs/signoff.csv` as committed, so a release commit carries the figures of its layouts. Both tile runs wait for a machine whose one-minute load is under 1 (`SIGNOFF_QUIET_LOAD`), run alone with `SIGNOFF_TILE_JOBS` threads (8) and print the times of sign-off's proofs of mutants 15 and 29. `SIGNOFF_HANDOFF_ACCEPT_FAIL="xtc_tile:mutants xtc_top:levels"` lets the hand-off come from verdicts that failed on exactly those checks, marked as not signed off |
 | `make xtc_tile-final`, `make xtc_top-eco` | one level to GDS; the top's last stage is the timing ECO on its routed database (`flow/xtc_top/eco.tcl`), which gives release 1.1.1's top |
 | `make coef-crc` | the release 1.2 ECO on that top: `coef-crc-source` applies `eco/coef_crc.patch` to a copy in `build/coef_crc/src`, `coef-crc-synth` synthesizes it, `coef-crc-plan` writes the plan (`scripts/eco_patch_plan.py`), and `flow/xtc_top/coef_crc.tcl` edits, places, repairs and routes (results in the `coef_crc` flow variant); `make coef-crc-except` rewrites the [frozen] list of removed cells from the plan |
 | `make xtc_tile-abstract` | the tile's extraction, its characterized Liberty views at the slow, typical and fast corners (and their copies for the top's flow in `views/flow`) and its LEF with antenna figures |
 | `make xtc_tile-clock CLOCK_SOURCE=6_final`, `make xtc_top-clock CLOCK_SOURCE=6_final CLOCK_VARIANT=coef_crc` | clock insertion and skew, and at the top the groups through the hierarchy (without `CLOCK_VARIANT`, on release 1.1.1's top) |
 | `make xtc_tile-check_final`, `make xtc_top-check_final FINAL_VARIANT=coef_crc` | floorplan, utilization, notch, channel, pin, layer and scan targets on the final layouts (`xtc_top-check` on the placed top) |
 | `make congestion-map`, `make sram-paths`, `make route-probe`, `make area-picture` | the top's global-route congestion map by region (column, channel, side strips, band and its ends) with its picture, the slack of every SRAM's address, write and read paths, the router's first passes with each pass's violations, and a picture of one area of a database |
-| `make handoff` | the hand-off views of both levels into `build/handoff/`, from the signed-off databases only, with `make check-handoff` (doc/integration.rst); `make compare-handoff-sdc` times both levels with the hand-off SDC and the project's; `HANDOFF_TOP_CONFIG=signoff/xtc_top_coef_crc.toml` and `HANDOFF_TOP_ODB` take the ECO's top, as `make signoff` does |
+| `make handoff` | the hand-off views of both levels into `build/handoff/`, from the signed-off databases only, with `make check-handoff` (doc/integration.rst); `make compare-handoff-sdc` times both levels with the hand-off SDC and the project's; `HANDOFF_TOP_CONFIG=signoff/xtc_top_coef_crc.toml` and `HANDOFF_TOP_ODB` take the ECO's top, as `make signoff` does; `HANDOFF_ACCEPT_FAIL` (`BLOCK:CHECK[,CHECK]`) builds from a FAIL verdict whose failed checks are exactly those, and the MANIFEST then marks that level NOT SIGNED OFF |
 | `make supply-sources`, `make check-supply-sources` | the top's TopMetal2 strap ends that the chip reaches, and the check that the top's configuration (`SUPPLY_CONFIG`) feeds exactly those |
 | `make prove-mutant29` | the formal proof that the tile's mutant 29 changes no output from reset (SBY, smtbmc on Z3) |
+| `scripts/proof_times.sh OUT LABEL RUNS JOBS...` | sign-off's tile mutants check alone, RUNS times at each thread count, with the times of its proofs of mutants 15 and 29 (`runs/tile_mutants.rst`) |
 | `make scan-flush`, `make reset-sim`, `make flat-timing`, `make flat-compare`, `make check-topmetal2`, `make lef-antenna`, `make count-diodes` | the own checks; each `test-*` target of the same name (and `test-supply-sources`, `test-prove-mutant29`, `test-compare-handoff-sdc`, `test-check-handoff`, `test-handoff`) feeds its check a damaged input on which it must fail |
 
 Each stage is stamped with a hash of its inputs, so a stage is redone when the content of the RTL,
