@@ -44,3 +44,14 @@ prove-mutant29-tile:
 test-prove-mutant29:
 	$(MUTANTS_ROOT)/tests/cases/prove_mutant32.sh $(MUTANTS_BUILD)/cases/mutant32 \
 		$(MUTANTS_OFFSET_INVARIANT)
+
+# Mutant 3 at the top: a core reset while a row's first beat is in code_s0 of tile 0, and again
+# in code_s1, then reloaded tables and two rows, every top output compared in every cycle
+.PHONY: mutant3-top
+mutant3-top:
+	cd $(MUTANTS_ROOT) && python3 scripts/mutant_top_reset.py --out $(MUTANTS_BUILD)/top_reset
+
+# The same run must fail on mutant 32, which the bench catches
+.PHONY: test-mutant3-top
+test-mutant3-top:
+	cd $(MUTANTS_ROOT) && python3 scripts/mutant_top_reset.py --case --out $(MUTANTS_BUILD)/top_reset

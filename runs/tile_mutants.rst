@@ -7,10 +7,10 @@ replaced by a new draw, and one whose proof does not decide counts as a survivor
 table (``mutants.csv``) of run ``release_1_0`` has 35 rows: 26 caught,
 5 proved equivalent and replaced, and 4 survivors, so 26 of 30 (86.7%). Mutant 29 is proved
 equivalent in some runs only. Where its proof stops undecided it is a fifth survivor and the
-run gets 25 of 30 (83.3%), under the bar. Sign-off runs that proof under a CPU-time limit of 20 s,
-and on a quiet machine it took 10.1 to 10.6 s, so the pending row for it was removed and the
-tile's mutants run alone in CI and in ``make signoff``. ``make prove-mutant29`` gives the same
-result by a proof of its own, whatever the load.
+run gets 25 of 30 (83.3%), under the bar. Sign-off runs that proof under a CPU-time limit of 20 s
+(``prlimit --cpu=20`` in its command). It decided in about one run in three on this machine, at
+any thread count (Proof times, below). ``make prove-mutant29`` gives the same result by a proof of
+its own, whatever the load.
 
 Mutant 29
 ---------
@@ -104,9 +104,10 @@ runs. Each was proved equal at the lane's outputs with an invariant of the same 
        before the next advance. Those slots hold no
        beat: the sequencer's ``stage_valid`` and ``collect_valid`` are reset, so the feeder
        neither pushes them to the output nor writes them to the row memory.
-     - None. The difference stays in slots that the top discards (reasoning from
-       ``xtc_beat_sequencer`` and ``xtc_feeder``, not run at the top). The bench never resets
-       the core that close to a row start: the register never differed in its 12 runs.
+     - None. The difference stays in slots that the top discards. ``make mutant3-top`` resets the
+       core with a row's first beat in ``code_s0`` and in ``code_s1`` of tile 0, and no top
+       output differed (Mutant 3 at the top, below). The bench never resets the core that close
+       to a row start: the register never differed in its 12 runs.
    * - 5: ``rtl/xtc_lane.sv:176: g_lane[2].u_lane.partial_s5 is never reset``
      - The stale stage 5 sum goes into ``sum_s6`` at the first advance, while ``gain_s6`` is
        still the reset zero, so stage 7 multiplies it by zero.
@@ -201,12 +202,132 @@ output. Mutants 5, 8, 15, 22 and 29 changed nothing.
        ``gain_s6``. The vertical ``term`` is equal, or the gain PWL's ``term`` and ``gain_s5`` are
        zero. The other two are those of mutant 5.
 
+Mutant 3 at the top
+-------------------
+
+``make mutant3-top`` (``scripts/mutant_top_reset.py``) builds the released top and a copy with
+mutant 3 in tile 0 side by side in Verilator, outside the locked bench, and drives both with the
+same stimulus. It loads the tables (342 COEF_DATA writes), enables the core and sends the first
+beats of a frame-start row, three for ``code_s0`` and four for ``code_s1``, then stops, so that no
+advance comes near the reset. With the row's first beat in ``code_s0`` (or ``code_s1``) of tile 0,
+asserted on the released copy in the cycle before the reset acts, it holds ``rst_n`` low for 8
+clock edges, clears ENABLE, waits for IDLE, reloads the tables, enables again and sends two full
+rows of 640 beats back to back. Every top output of both copies is compared at every falling
+edge of ``clk`` and ``cfg_clk``. The run fails unless ``west_edge_stage`` differs and tile 0's
+``comp_code`` differs at an advance at least once, so that it exercises the mutant. The tables
+are random, except that each lane's zero-swing vertical and lateral bases and its gain at code 0
+keep the empty slots' code away from the clamp, which would otherwise hide the changed west term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset with the first beat in
+     - edges compared
+     - cycles with ``west_edge_stage`` different
+     - tile 0 ``comp_code`` different
+     - top outputs different
+   * - ``code_s0`` (core reset acting in clk cycle 4161)
+     - 14,463 (9,642 clk, 4,821 cfg_clk)
+     - 4,161
+     - 1 cycle, 9 advances after the reset, ``tile_out_valid`` low
+     - 0
+   * - ``code_s1`` (cycle 4162)
+     - 14,463
+     - 4,159
+     - 1 cycle, 8 advances after the reset, ``tile_out_valid`` low
+     - 0
+
+::
+
+   PASS mutant3_top_reset: mutant3, no top output differed; code_s0: 14463 edges compared (9642
+   clk, 4821 cfg_clk), 4161 register-difference cycles, 1 tile 0 comp_code difference cycles, 0 of
+   them on a valid beat; code_s1: ...
+
+The changed code reached the feeder's collect register while ``collect_valid`` was low and was
+overwritten at the next advance, so it was neither pushed to the output nor written to the row
+memory, as the reading of the sequencer and feeder said. Seeds 2 and 3 of the tables gave the same
+pattern. ``make test-mutant3-top`` runs the same stimulus on mutant 32, which the bench catches,
+and passes only because the check fails::
+
+   FAIL mutant3_top_reset: mutant32 code_s0: top output pix_out_data released '...8d09c00 mutant
+   '...8d15c00 at the falling edge of cfg_clk in clk cycle 8974 (78033.656 ns); 196 compared edges
+   differ; ...
+   PASS mutant3_top_reset_case: the check failed on
+   g_tile[0].u_tile.g_lane[1].u_lane.u_vertical.offset_s2 bit 5 stuck at 0, a mutant the bench catches
+
+Each takes about 20 s, and both run in CI. Not run: a reset while a row streams at one beat a
+cycle, where the edge at which the core reset acts is also an advance, and which of the two the
+simulation applies first is a race in the stimulus.
+
+Proof times
+-----------
+
+``scripts/proof_times.sh`` runs sign-off's mutants check of the tile alone (``signoff run
+signoff/xtc_tile.toml --only mutants -j N``, each run in a folder of its own) and reads the ``Time =``
+line of the proofs of mutants 15 and 29, which ABC prints when a proof ends equivalent. A proof
+without that line ended on its CPU limit. The check passed exactly in the runs where mutant 29's
+proof decided. Three runs at each thread count, with nothing else running::
+
+   scripts/proof_times.sh OUT quiet 3 8 4 2 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - threads
+     - check (s)
+     - proof of mutant 15 (s)
+     - proof of mutant 29 (s)
+   * - 8
+     - 90, 87, 108
+     - 9.67, 8.93, 7.55
+     - undecided, undecided, 12.14
+   * - 4
+     - 125, 141, 126
+     - 9.26, 6.96, 8.85
+     - undecided, 12.05, undecided
+   * - 2
+     - 232, 207, 208
+     - 6.91, 8.49, 8.16
+     - 11.06, undecided, undecided
+   * - 1
+     - 397, 386, 399
+     - 10.24, 6.81, 7.06
+     - undecided, undecided, 13.07
+   * - 2, beside the top's flow
+     - 224, 208
+     - 8.14, 9.74
+     - 11.71, undecided
+
+The two runs beside the top's flow ran during the release run's top build, the first at the
+top's global routing and the first minutes of its detailed routing (load 1.2 when it began), the
+second during detailed routing on 8 threads (load 7.5).
+
+Mutant 29's proof decided in one run of three at every thread count, in 11.06 to 13.07 s, so no
+measured proof stayed under half its limit, and fewer threads did not raise the share of decided
+runs. The proofs of mutants 13 and 24 in the same runs took 0.67 to 0.94 s and 1.27 to 1.85 s and
+did not rise and fall with mutant 15's, so the spread lies in the two offset mutants' proofs
+rather than in a machine that was slower during some runs (a reading of these figures, not a
+measurement of its cause). Mutant 29 decided in three of the four runs where mutant 15's proof
+took under 7.6 s, and in none of the others. Two days earlier, on the same machine, mutant 15's proof
+took 5.4 s and mutant 29's 8.1 to 10.3 s.
+
+Five more single runs before the table, all undecided for mutant 29, checked two settings of the
+machine: at 8, 2 and 1 threads as found (mutant 15 in 10.22, 9.50 and 10.08 s), at 8 threads with
+transparent huge pages always on (10.63 s), and at 8 threads with the guest's free-page reporting
+to the host stopped after 40 GiB had been touched once (9.22 s). Neither setting helped, and both
+were set back.
+
+``make signoff`` therefore keeps 8 threads for the tile's two sign-off runs (``SIGNOFF_TILE_JOBS``),
+since at 8 they are shortest and no thread count did better. Both runs wait until the one-minute
+load is under one core (``SIGNOFF_QUIET_LOAD``), run with nothing else of the project beside them,
+and the log gives both proofs' times after each run.
+
 Open points
 -----------
 
 Sign-off's own result still depends on whether its proof of mutant 29 decides within its CPU
 limit, which a loaded machine can prevent. ``make prove-mutant29`` and its failing case run in CI
-and in ``make signoff``. ``make prove-mutant29-tile`` ends in a time-out after 30 minutes. Mutant 3 was not run at the top with a reset
-timed into a row start, because the bench is locked. Its harmlessness there rests on the reading
-of the sequencer and feeder. Mutant 15 was not proved by this check in 240 s. The lane proofs
+and in ``make signoff``. ``make prove-mutant29-tile`` ends in a time-out after 30 minutes. Mutant 3 was not run with a reset
+timed into a row start inside the bench, which is locked. ``make mutant3-top`` runs it outside,
+with a row stopped after its first beats (above). Mutant 15 was not proved by this check in 240 s. The lane proofs
 took 106 to 213 s beside other jobs and are not make targets.

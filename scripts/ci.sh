@@ -74,6 +74,8 @@ step view_tables_cases make --no-print-directory test-view-tables
 # Own proof of the tile's mutant 29, and its failing case
 step prove_mutant29 make --no-print-directory prove-mutant29
 step prove_mutant29_cases make --no-print-directory test-prove-mutant29
+step mutant3_top make --no-print-directory mutant3-top
+step mutant3_top_cases make --no-print-directory test-mutant3-top
 
 # Failing cases of the layout checks that run on the final GDS
 step topmetal2_cases make --no-print-directory test-topmetal2
