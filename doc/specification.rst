@@ -778,6 +778,7 @@ synthesis before the ECO runs (``build/coef_crc/plan/figures.txt``):
 The [frozen] table of ``signoff/xtc_top_coef_crc.toml`` starts from the release 1.1.1 top as
 ``make xtc_top-eco`` rebuilds it, and keeps ports, pins, pin order, outline, placement and the
 clock tree. Its exceptions are the new flops, the new clock cells and the 257 removed cells, whose
-list ``make coef-crc-except`` writes from the plan. In run ``release_1_2`` the ECO added 1,014
-cells, removed 257, resized and moved none and rerouted 1,671 nets, and the top's workload power
-rose by 0.083 mW to 103.781 mW.
+list ``make coef-crc-except`` writes from the plan. In run ``release_1_2_1b``, which signed off
+release 1.2.1, the ECO added 1,014 cells, removed 257, resized and moved none and rerouted 1,675
+nets, and the top's workload power rose by 0.084 mW to 103.782 mW. The ECO's routing differs
+between clean builds: runs ``release_1_2`` and ``release_1_2_1`` rerouted 1,671 nets.

@@ -295,3 +295,23 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (kit deck with extra rules)
      - 267,303 (top), 377,595 (tile); power 103.781 mW
+   * - ``release_1_2_1``
+     - clean checkout of ``4949f8f`` (release 1.2's design, tile runs alone on a quiet machine):
+       both tile runs failed mutants (mutant 29's proof undecided), both top runs failed ``levels``
+       alone; hand-off refused; ``make signoff`` 28 passed, 8 failed, 132 min
+     - +0.401 (top), +0.147 (tile), +0.530 (flat)
+     - 0.00
+     - +0.006 (top), +0.029 (tile), +0.006 (flat)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 267,325 (top), 377,595 (tile); power 103.781 mW
+   * - ``release_1_2_1b``
+     - a second clean checkout of ``4949f8f``: SIGNOFF PASS at both levels, plain and
+       ``--release``; hand-off from the ECO's top with its checks; ``make signoff`` 36 passed, 0
+       failed, 139 min; figures recorded in ``runs/signoff.csv``
+     - +0.401 (top), +0.147 (tile), +0.530 (flat)
+     - 0.00
+     - +0.018 (top), +0.029 (tile), +0.018 (flat)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 267,303 (top), 377,595 (tile); power 103.782 mW

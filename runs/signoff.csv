@@ -20,11 +20,11 @@ xtc_top,core_area_um2,7.71316e+06
 xtc_top,die_area_um2,7.86133e+06
 xtc_top,excepted_endpoints,8
 xtc_top,exceptions,10
-xtc_top,hold_slack_ns,0.009039
+xtc_top,hold_slack_ns,0.017602
 xtc_top,max_delays_ns,4.3
 xtc_top,period_ns,8.695
-xtc_top,power_mw,103.781
-xtc_top,setup_slack_ns,0.401427
+xtc_top,power_mw,103.782
+xtc_top,setup_slack_ns,0.401245
 xtc_top,synth_cells,5301
 xtc_top,timed_endpoints,14382
-xtc_top,wire_length_um,2.16368e+06
+xtc_top,wire_length_um,2.16313e+06

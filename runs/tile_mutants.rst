@@ -304,12 +304,12 @@ second during detailed routing on 8 threads (load 7.5).
 
 Mutant 29's proof decided in one run of three at every thread count, in 11.06 to 13.07 s, so no
 measured proof stayed under half its limit, and fewer threads did not raise the share of decided
-runs. The proofs of mutants 13 and 24 in the same runs took 0.67 to 0.94 s and 1.27 to 1.85 s and
-did not rise and fall with mutant 15's, so the spread lies in the two offset mutants' proofs
-rather than in a machine that was slower during some runs (a reading of these figures, not a
-measurement of its cause). Mutant 29 decided in three of the four runs where mutant 15's proof
-took under 7.6 s, and in none of the others. Two days earlier, on the same machine, mutant 15's proof
-took 5.4 s and mutant 29's 8.1 to 10.3 s.
+runs. In the idle runs it decided in four of the five where mutant 15's proof took under 7.6 s,
+and in none of the seven others; beside the flow it decided once with mutant 15 at 8.14 s. The proofs of mutants 13 and 24 in the same runs took 0.67 to 0.94 s and 1.27
+to 1.85 s and did not rise and fall with mutant 15's. The times also move over hours: two days
+earlier on the same machine mutant 15's proof took 5.4 s and mutant 29's 8.1 to 10.3 s, and in the
+tile runs of ``release_1_2_1b``, three hours after the table, they took 5.5 to 6.2 s and 8.5 to
+9.1 s (``runs/release_1_2_1.rst``). The cause of either spread was not measured.
 
 Five more single runs before the table, all undecided for mutant 29, checked two settings of the
 machine: at 8, 2 and 1 threads as found (mutant 15 in 10.22, 9.50 and 10.08 s), at 8 threads with
@@ -326,7 +326,9 @@ Open points
 -----------
 
 Sign-off's own result still depends on whether its proof of mutant 29 decides within its CPU
-limit, which a loaded machine can prevent. ``make prove-mutant29`` and its failing case run in CI
+limit. In release 1.2.1's two clean runs, both tile runs of the first failed on it alone on a
+quiet machine (9.41 and 9.55 s for mutant 15), and both of the second passed (9.13 and 8.45 s for
+mutant 29). ``make prove-mutant29`` and its failing case run in CI
 and in ``make signoff``. ``make prove-mutant29-tile`` ends in a time-out after 30 minutes. Mutant 3 was not run with a reset
 timed into a row start inside the bench, which is locked. ``make mutant3-top`` runs it outside,
 with a row stopped after its first beats (above). Mutant 15 was not proved by this check in 240 s. The lane proofs
