@@ -152,10 +152,30 @@ The three builds differ only in the ECO. The synthesized netlists and the ECO's 
 apart from folder names, the release 1.1.1 top that the ECO starts from routed to the same wire
 length (2,126,060 um), and the ECO's log was the same up to its first incremental global route,
 whose guides were 112,923, 112,960 and 112,915 in the three builds. The router's result, the hold
-repair after it and the figures above follow from that. What makes the incremental global route
-differ between runs with the same inputs and thread count was not found. Every build met the
-ECO's bounds and timing, but a rebuild of ``4949f8f`` gives figures within this spread rather than
-exactly these.
+repair after it and the figures above follow from that. Every build met the ECO's bounds and
+timing, but a rebuild of ``4949f8f`` gives figures within this spread rather than exactly these.
+
+The ECO step alone (``coef_crc.tcl`` on copies of this run's build, 8 threads, stopped once the
+router had read its guides) was then run twice with the address space randomized, as the flow
+runs it, and twice under ``setarch x86_64 -R``, which turns the randomization off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address space
+     - guides, first run
+     - guides, second run
+   * - randomized
+     - 112,941
+     - 112,908
+   * - fixed (``setarch -R``)
+     - 112,926
+     - 112,926
+
+The incremental global route therefore depends on where memory lies, which points at an order
+kept by address in the router (a reading of these four runs, not traced in its source). Running
+the ECO under ``setarch -R`` would make it repeat, but would also give a layout other than the
+signed-off one, so it is not part of release 1.2.1.
 
 Not run or open
 ---------------
@@ -163,4 +183,5 @@ Not run or open
 - Sign-off's proof of the tile's mutant 29 still decides at random. Both tile runs of
   ``release_1_2_1`` ran alone on a quiet machine and failed on it; both of ``release_1_2_1b``
   passed, with the proof at 9.13 and 8.45 s.
-- The runs were not repeated to find how often the ECO's routing differs.
+- The ECO's routing does not repeat between builds. The flow does not yet run it with a fixed
+  address space, and the whole ECO was not rerun that way to GDS and sign-off.
