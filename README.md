@@ -26,7 +26,7 @@ with `--release`, every own check with its failing cases and the hand-off, and e
   and 5.53 and 8.45 s.
 - `signoff run signoff/xtc_top_coef_crc.toml`: `SIGNOFF PASS xtc_top: 31 passed`, and with
   `--release`: `SIGNOFF PASS xtc_top: 32 passed`.
-- The hand-off's top is the ECO's. `make handoff` built 34 views of both levels into
+- The hand-off's top is the ECO's. `make handoff` built 34 files of both levels into
   `build/handoff` (GDS, LEF, netlist with and without supplies, pin order, reference pins,
   SPEF at the slow, typical and fast corners, SDC of `func` and `shift` at each corner, the tile's
   Liberty views at each corner and the top's clock arrivals), and `check-handoff` passed at both
@@ -37,7 +37,7 @@ The first run of the same commit, `release_1_2_1`, ended `signoff: 28 passed, 8 
 release 1.2's run did: both tile runs failed `mutants` because sign-off's proof of mutant 29 ended
 undecided on its CPU limit, both top runs failed `levels` alone, and the hand-off was refused.
 That proof decides at random on this machine, in about one run in three at any thread count
-(`runs/tile_mutants.rst`), and `make prove-mutant29` proves the mutant equivalent in every run.
+(`runs/tile_mutants.rst`), and `make prove-mutant29` proved the mutant equivalent in each of these runs.
 Nothing is open in `signoff/pending`.
 
 Release 1.2 adds COEF_CRC at 0x010, a CRC-32 of every coefficient word that the macro accepted,
@@ -103,7 +103,7 @@ the release record gives (top hold +0.006 to +0.018 ns, nets rerouted 1,671 to 1
 | antennas | the kit's limit, tile pins included | sign-off passes at both levels; the hand-off LEFs of both levels give every signal pin its gate or diffusion areas | `release_1_2_1b` (`check-handoff`) |
 | tile power (workload, typical) | not specified | 11.05 mW (clock 3.47 mW) | `release_1_2_1b` |
 | tile cells | about 14,000 (SEGMENTS 8 to 32) | 18,481 synthesized, SEGMENTS = 8 | `trial_synthesis`, `release_1_2_1b` |
-| hand-off | LEF, Liberty, GDS, pin order, netlist, SPEF, SDC | 34 views of both levels from the PASS verdicts, the top's from the ECO; the top's LEF leaves the notch free (`OVERLAP` L) and gives every signal pin its antenna figures, hand-off SDC equal to the project's at every port (largest 0.000 ps) | `release_1_2_1b` (`check-handoff`, `compare-handoff-sdc`) |
+| hand-off | LEF, Liberty, GDS, pin order, netlist, SPEF, SDC | 34 files of both levels from the PASS verdicts, the top's from the ECO; the top's LEF leaves the notch free (`OVERLAP` L) and gives every signal pin its antenna figures, hand-off SDC equal to the project's at every port (largest 0.000 ps) | `release_1_2_1b` (`check-handoff`, `compare-handoff-sdc`) |
 | top cells | about 10,000 | 5,301 synthesized from the patched RTL, without ABC buffers (release 1.1.1: 4,609) | `release_1_2_1b` |
 | ECO cells added, removed, moved | at most 1,107, 257 and 0 (specification, Release 1.2 ECO) | 1,014 added, 257 removed, 0 resized, 0 moved | `release_1_2_1b` (sign-off `frozen`, `goals`) |
 | ECO nets rerouted | at most 2,100 | 1,675 (1,671 in `release_1_2` and `release_1_2_1`) | `release_1_2_1b` (sign-off `goals`) |
