@@ -135,7 +135,8 @@ accepted.
 
 With the output ready and ENABLE set, ``pix_in_ready`` stays high, so a row can be delivered at one
 beat per cycle and rows can follow each other with no gap. Each accepted beat then leaves on
-``pix_out_*`` exactly 14 cycles after it was accepted.
+``pix_out_*`` exactly 14 cycles after it was accepted, as long as no row pauses once its first
+beat has been accepted.
 
 Configuration registers
 -----------------------
@@ -185,7 +186,10 @@ is refused for its low bits. A write whose ``axi_wstrb`` is not 4'b1111 is answe
        write of any value restarts it. Restarted by ``cfg_rst_n`` and by ``rst_n``.
 
 STATUS.IDLE is 1 when the core domain is out of reset, CTRL.ENABLE is 0, no row is in progress and
-the pipeline, both skid buffers and the SRAM write buffer are empty.
+the pipeline, both skid buffers and the SRAM write buffer are empty. A read returns STATUS as it
+stands just before the ``cfg_clk`` edge that accepts the read. ROW_ERROR sets at the ``clk`` edge
+that accepts the beat that ends a wrong-length row, and IDLE changes one ``clk`` edge after its
+conditions do.
 
 Release 1.1.1 has no COEF_CRC. Its ID reads revision 0x01 and it answers 0x010 with SLVERR.
 
@@ -253,6 +257,9 @@ has not been accepted, and must hold every valid low while ``cfg_rst_n`` is asse
    * - write and read requested in the same cycle
      - The write is accepted first. The read is accepted after the write response has been taken,
        and returns the state after the write.
+   * - read and write both waiting
+     - When the slave becomes free it takes the write if ``axi_awvalid`` and ``axi_wvalid`` are both
+       high in that cycle, else the read. A request raised later waits for the transaction taken.
    * - read while a write waits for its response
      - The read waits until the write response has been taken.
    * - back-to-back COEF_DATA writes
@@ -270,15 +277,17 @@ has not been accepted, and must hold every valid low while ``cfg_rst_n`` is asse
        finish.
    * - CTRL write that clears ENABLE during a row
      - OKAY. The row runs to its end, then ``pix_in_ready`` falls and IDLE rises once the pipeline
-       is empty.
+       is empty. A ``pix_in_sof`` beat accepted before ``pix_in_ready`` falls cuts the row, and
+       the row that it starts runs to its end first.
    * - CTRL write that clears ENABLE between rows
-     - OKAY. A beat offered in the first cycle after the core sees ENABLE fall can still be
-       accepted. It starts a row that runs to its end. Wait for IDLE before loading tables.
+     - OKAY. A beat accepted at the first ``clk`` edge after the ``cfg_clk`` edge that accepts the
+       write still starts a row that runs to its end. Wait for IDLE before loading tables.
    * - CTRL write that sets ENABLE
      - OKAY. Beats are accepted from then on, the first as index 0 of a row.
    * - STATUS write
-     - OKAY. A 1 in bit 1 clears ROW_ERROR. If a row ends with a wrong length in the same cycle,
-       ROW_ERROR stays set.
+     - OKAY. A 1 in bit 1 clears ROW_ERROR. ROW_ERROR clears at the first ``clk`` edge after the
+       ``cfg_clk`` edge that accepts the write. A row that ends with a wrong length at that ``clk``
+       edge or later sets it again.
    * - ID write
      - OKAY, no effect.
    * - COEF_CRC write

@@ -204,10 +204,11 @@ first beat enters. So beat ``k + 1`` of a row is always exactly one stage behind
      -
      - 14
 
-When a row's beats are accepted on consecutive cycles and the output is ready, every beat appears
-on the output exactly 14 cycles after it was accepted, whatever gap came before the row. A gap
-inside a row holds the beats in flight, so the fixed latency holds only for rows delivered back to
-back. A row of 640 beats delivered back to back takes 640 cycles from its first accepted beat to
+While every row arrives at one beat per cycle and the output is ready, each beat appears on the
+output exactly 14 cycles after it was accepted, whatever gap separates the rows. A gap inside a
+row holds every beat in flight, the previous row's last beats included, since the pipeline stops
+draining once the next row's first beat has entered. A row that a ``pix_in_sof`` cuts ends only
+when the ``pix_in_sof`` beat is accepted, so its last beats wait for that beat. A row of 640 beats delivered back to back takes 640 cycles from its first accepted beat to
 its last.
 
 Inside the tile
@@ -282,10 +283,13 @@ The AXI4-Lite slave runs on ``cfg_clk`` and holds CTRL.ENABLE, STATUS, the COEF_
 release 1.2, COEF_CRC. The registers are listed in the interface description.
 
 CTRL.ENABLE resets to 0, and no beat is accepted until software sets it. A row in progress runs to
-its end when ENABLE is cleared, and no further row starts. Because ``pix_in_ready`` comes from a
-register, the core can still accept one beat in the cycle after it sees ENABLE fall. Such a beat
-starts a row, which runs to its end like any other, so software that clears ENABLE waits for IDLE.
-The row index, history, the edge flags and ROW_ERROR are decided as each beat is accepted. STATUS.IDLE is set while the core domain
+its end when ENABLE is cleared, and no further row starts. The core takes a CTRL write at the
+first ``clk`` edge after the ``cfg_clk`` edge that accepts it. A beat accepted at that ``clk`` edge
+can still start a row, also right after the last beat of the row in progress, and so can a
+``pix_in_sof`` beat that cuts the row in progress. Each such row runs to its end, so software that
+clears ENABLE waits for IDLE. The row index, history, the edge flags and ROW_ERROR are decided as
+each beat is accepted, except the east edge of the beat before a ``pix_in_sof`` beat, which is set
+when the ``pix_in_sof`` beat is accepted. STATUS.IDLE is set while the core domain
 is out of reset, ENABLE is clear, no row is in progress and every stage, both skid buffers and the
 write buffer are empty.
 
@@ -325,7 +329,9 @@ leave reset in the same cycle as the top. In scan mode the port resets pass stra
      - 8 ``clk`` cycles
      - Empties the pipeline (beats in flight are lost), clears the tables, the read-back register,
        STATUS.ROW_ERROR and row history, and drops ``pix_in_ready`` and ``pix_out_valid``. IDLE
-       reads 0 and COEF_DATA writes get SLVERR until the core is out of reset. A COEF_DATA write
+       reads 0 and COEF_DATA writes get SLVERR until the core is out of reset. IDLE sets at the
+       third ``clk`` edge after ``rst_n`` rises (with ENABLE clear). A COEF_DATA write accepted at
+       that edge or earlier gets SLVERR, and one accepted later is taken. A COEF_DATA write
        that waits for its shifts when the reset comes is answered with SLVERR. CTRL keeps its
        value, so the next accepted beat starts a row at index 0. From release 1.2, COEF_CRC
        restarts and reads 0 until the next COEF_DATA write answered OKAY.
@@ -684,7 +690,8 @@ count, so ``S = 8`` comes nearest. The throughput does not depend on ``S``.
 Latency
 -------
 
-The latency from an accepted beat to its output is 14 cycles, within the limit of 16. The tile
+The latency from an accepted beat to its output is 14 cycles while every row arrives at one beat
+per cycle, within the limit of 16. The tile
 takes 9 of them, and the lane's multiplies may not take more stages, because the timing
 controller delays its syncs by a fixed count.
 

@@ -86,7 +86,7 @@ the release record gives (top hold +0.006 to +0.018 ns, nets rerouted 1,671 to 1
 | core clock, flat through the hierarchy | 8.695 ns | setup +0.530 ns, hold +0.018 ns, every corner and mode met (release 1.1.1: +0.531 ns, +0.021 ns) | `release_1_2_1b` (`flat-timing`) |
 | tile views against flat timing | within 150 ps at every tile pin, each corner | met at every corner in `func` and `shift`: largest 0.125 ns (slow), 0.085 ns (typical), 0.067 ns (fast) | `release_1_2_1b` (`flat-compare`) |
 | throughput | 640 cycles a row | 640 (`FIGURE row_cycles`) | bench `test=workload` |
-| latency | 16 cycles | 14 (`FIGURE latency_cycles`) | bench `test=workload` |
+| latency | 16 cycles | 14, while every row arrives at one beat per cycle (`FIGURE latency_cycles`) | bench `test=workload` |
 | tile utilization | 58% on a square outline | 57.98% of an 808.80 x 805.14 um core, 828.96 um die | `release_1_2_1b` (`xtc_tile-check_final`) |
 | tile outline | at most 720,000 um2 | 687,175 um2 | `release_1_2_1b` |
 | tile insertion delay and skew | 2.7 ns, 0.4 ns | 1.585 ns, 0.314 ns (slow); 0.698 ns, 0.142 ns (fast) | `release_1_2_1b` (`xtc_tile-clock`) |
