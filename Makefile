@@ -12,6 +12,7 @@ include mk/handoff_sdc.mk
 include mk/mutants.mk
 include mk/outline.mk
 include mk/coef_crc.mk
+include mk/sram_scramble.mk
 
 # Checks run on every landing
 .PHONY: test

@@ -309,7 +309,9 @@ corner written out as ``-reference_pin [get_pins {PIN}]``. The registers nearest
 between the corners: the typical corner's ``clk`` pin lies 13.1 ps off the mean at the slow
 corner, and the fast corner's 11.9 ps, so use each corner's own file. Apart from the reference pins,
 the hand-off SDC holds the project's commands and values, and adds ``set_units`` and
-``set_propagated_clock``. ``xtc_top.reference_pins.csv`` and ``xtc_tile.reference_pins.csv`` list
+``set_propagated_clock``. The ``func`` files also hold the line ``set
+sta_preset_clear_arcs_enabled 1``, which makes OpenSTA time through the flops' clear arcs (Resets).
+In another timer, enable its equivalent. ``xtc_top.reference_pins.csv`` and ``xtc_tile.reference_pins.csv`` list
 the pins with their arrival and offset from the mean. Time with OCV analysis and with recovery,
 removal and clock gating checks enabled, as sign-off does, because those are timer settings, not
 constraints.
@@ -378,7 +380,13 @@ so the clock must run while a reset is held.
      - clears CTRL.ENABLE and the AXI4-Lite slave, and a transaction in progress gets no response
 
 The wire from each reset pin to its synchronizer is bounded to 4.3 ns, and neither pin has a hold
-requirement. Assert both resets together to reset the whole macro. In ``scan_mode`` the pins
+requirement. Static timing covers each reset's assertion as well as its release. With the clear
+arcs timed, the paths from each synchronizer through the flops that it clears reach the other
+domain, ``pix_in_ready``, ``pix_out_valid`` and the AXI outputs within their budgets at every
+corner. The paths that end inside the reset's own domain, at the row memories, at
+``pix_out_data``, ``pix_out_sof`` and ``pix_out_eol``, and at the scan outputs are false paths,
+each with its reason in the ``func`` SDC. The tile's Liberty views hold no clear arcs, since every
+path through them ends at a register of the core domain. Assert both resets together to reset the whole macro. In ``scan_mode`` the pins
 reach the flops straight, past the synchronizers. The reset simulation of the final netlist found
 all 12 control outputs known in all 124 samples after reset (``reset-sim``).
 

@@ -314,8 +314,15 @@ Resets
 ``rst_n`` resets the core domain (``clk``) and ``cfg_rst_n`` the configuration domain
 (``cfg_clk``). Each is taken through ``xtc_reset_sync``, which asserts and releases the domain's
 reset synchronously, two clock edges after the port changes. Every flop of a domain takes that
-reset, so no flop that launches into the other domain changes inside the other domain's setup
-window, either when a reset is asserted or when it is released. The tiles take the top's
+reset on its asynchronous clear, so no flop that launches into the other domain changes inside the
+other domain's setup window, either when a reset is asserted or when it is released. Static timing
+covers both edges. Recovery and removal time the release at every flop, and the paths through the
+flops' clear arcs time the assertion into the other domain and to the handshake and AXI outputs.
+Inside its own domain the assertion clears every flop before the next clock edge, and a row memory
+access in that cycle is harmless, since after a core reset no row reads a word before a first row
+has written it. The flops of ``pix_in_ready`` and ``pix_out_valid`` take the core reset from a
+branch of their own beside the synchronizer, because over the shared tree its assertion reached
+those ports up to 1.8 ns later than their output budget allows. The tiles take the top's
 synchronized core reset on their ``rst_n`` port and do not synchronize it again, so that all six
 leave reset in the same cycle as the top. In scan mode the port resets pass straight through.
 
@@ -734,6 +741,11 @@ repairs the new nets with every untouched net held, and routes the changed nets 
 It repairs antennas, extracts the routed top, repairs setup and hold once more on that extraction,
 and fills. A database is written after each step (``7_1_netlist`` to ``7_5_route``, then
 ``6_1_fill``).
+
+From release 1.2.2 the script also gives the flops of ``pix_in_ready`` and ``pix_out_valid``
+(``u_beat_sequencer.pix_in_ready`` and ``u_feeder.output_busy``) the core reset from a branch of
+their own (Resets): a copy of the synchronizer's scan bypass mux beside the first, with the same
+inputs, and one buffer halfway to the two flops. Both cells are placed with the ECO's new cells.
 
 The ``cfg_clk`` tree has 16 leaf buffers for its 75 flops, four or five flops a leaf, under two
 split buffers that drive eight leaves each, the fanout limit of every cell in the kit's Liberty.

@@ -18,6 +18,10 @@ FLAT_SCRIPT := $(FLAT_ROOT)/scripts/flat_timing.tcl
 FLAT_REPORT := $(FLAT_PYTHON) $(FLAT_ROOT)/scripts/flat_report.py
 FLAT_MAKE := $(MAKE) --no-print-directory -f $(FLAT_ROOT)/mk/flat.mk -k -j$(FLAT_JOBS)
 
+# The top's constraints of each mode, as sign-off reads them: in func with the clear arcs timed,
+# whose exceptions cover the tiles' flops too, since their pins are found through the hierarchy
+flat_sdcs = $(FLAT_ROOT)/constraints/xtc_top.$(1).sdc $(if $(filter func,$(1)),$(FLAT_ROOT)/constraints/xtc_top_clear_arcs.sdc)
+
 # Corner names of the SRAM's Liberty and of the tile's views
 flat_sram_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
 flat_view = $(TILE_VIEWS)/xtc_tile_$(firstword $(subst _, ,$(1))).lib
@@ -33,13 +37,14 @@ $(FLAT_BUILD)/sram/$(FLAT_SRAM)_%.lib: $(FLAT_KIT)/lib/$(FLAT_SRAM)_%.lib
 # Inputs that may be missing stay out of the prerequisites, so that the session runs and fails on them.
 define flat_session
 $(3): $(FLAT_SCRIPT) $(call flat_libs,$(2)) $(wildcard $(TOP_OUT)/layout/final.v $(TOP_OUT)/parasitics/$(2).spef \
-	$(if $(4),$(4)/layout/final.v $(4)/parasitics/$(2).spef) $(5) $(FLAT_ROOT)/constraints/xtc_*.$(1).sdc)
+	$(if $(4),$(4)/layout/final.v $(4)/parasitics/$(2).spef) $(5) $(FLAT_ROOT)/constraints/xtc_*.$(1).sdc \
+	$(call flat_sdcs,$(1)))
 	@rm -f $$@
 	@mkdir -p $$(@D)
 	@echo "[flat] $(1) $(2) $(if $(4),flat,with $(notdir $(5))): running, log in $$(@:.tsv=.log)"
 	@-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_RESULT=$$@ FLAT_TOP_OUT=$(TOP_OUT) FLAT_TILE_OUT=$(4) \
 	  FLAT_LIBS="$(call flat_libs,$(2)) $(5)" FLAT_ROOT=$(FLAT_ROOT) \
-	  FLAT_SDC=$(FLAT_ROOT)/constraints/xtc_top.$(1).sdc FLAT_TILE_SDC=$(FLAT_ROOT)/constraints/xtc_tile.$(1).sdc \
+	  FLAT_SDC="$(call flat_sdcs,$(1))" FLAT_TILE_SDC=$(FLAT_ROOT)/constraints/xtc_tile.$(1).sdc \
 	  sta -no_init -no_splash -threads 1 -exit $(FLAT_SCRIPT) > $$(@:.tsv=.log) 2>&1
 	@test -f $$@ || { echo "[flat] $(1) $(2): no result, $$$$(grep -m1 -i error $$(@:.tsv=.log))"; exit 1; }
 	@echo "[flat] $(1) $(2) $(if $(4),flat,with $(notdir $(5))): done"
@@ -74,6 +79,12 @@ flat-compare:
 # limit than the fast view gives, since the fast view's own comparison can fail as well
 FLAT_TEST := $(FLAT_BUILD)/test
 flat_over = sed -n "s/^FAIL flat-compare\/$(1)\/.*, \([0-9]*\) of [0-9]* pins over.*/\1/p" $(2)
+# The reset assertion check must fail on a result whose assertion reaches a flop after the next edge
+.PHONY: test-flat-assertion
+test-flat-assertion:
+	@$(FLAT_PYTHON) $(FLAT_ROOT)/tests/cases/flat_assertion_cases.py --report $(FLAT_ROOT)/scripts/flat_report.py \
+	  --out $(FLAT_BUILD)/test-assertion
+
 .PHONY: test-flat-compare
 test-flat-compare:
 	@$(FLAT_MAKE) $(FLAT_BUILD)/func/fast_1p32V_m40C/flat.tsv $(FLAT_BUILD)/func/fast_1p32V_m40C/view.tsv $(FLAT_WRONG) || true

@@ -71,11 +71,19 @@ step reset_sim_cases make --no-print-directory test-reset-sim
 # Failing cases of the tile views' tables
 step view_tables_cases make --no-print-directory test-view-tables
 
+# Failing case of flat timing's check that each reset's assertion clears its domain in time
+step flat_assertion_cases make --no-print-directory test-flat-assertion
+
 # Own proof of the tile's mutant 29, and its failing case
 step prove_mutant29 make --no-print-directory prove-mutant29
 step prove_mutant29_cases make --no-print-directory test-prove-mutant29
 step mutant3_top make --no-print-directory mutant3-top
 step mutant3_top_cases make --no-print-directory test-mutant3-top
+
+# Row memories scrambled in a core reset, the reason for the reset's false path into them, and
+# its failing case
+step sram_scramble make --no-print-directory sram-scramble
+step sram_scramble_cases make --no-print-directory test-sram-scramble
 
 # Failing cases of the layout checks that run on the final GDS
 step topmetal2_cases make --no-print-directory test-topmetal2

@@ -44,7 +44,7 @@ class Compare:
     # The project's side reads what sign-off read; the hand-off's side reads the hand-off and the kit
     def session(self, level, mode, corner, side):
         config = self.configs[level]
-        sdc = dict((item["name"], item["sdc"][0]) for item in config["mode"])[mode]
+        sdc = " ".join(dict((item["name"], item["sdc"]) for item in config["mode"])[mode])
         folder = self.work / level / mode / corner
         env = {"PORT_SLACKS_SIDE": side, "PORT_SLACKS_RESULT": str(folder / f"{side}.tsv"),
                "SIGNOFF_MODE": mode, "SIGNOFF_CORNER": corner, "SIGNOFF_ROLE": handoff_sdc.ROLES[corner]}
@@ -95,6 +95,10 @@ class Compare:
                 ended = True
             elif fields[0] == "port" and len(fields) == 5:
                 ports[fields[1]] = fields
+            elif fields[0] == "clear" and len(fields) == 4:
+                # The worst paths through clear arcs of one pair of clocks, compared as a port is
+                name = f"clear arcs {fields[1]}"
+                ports[name] = ["clear", name, "-", fields[2], fields[3]]
             else:
                 raise ValueError(f"{result}: cannot read '{line}'")
         if not ended:
@@ -116,7 +120,8 @@ class Compare:
         project, handoff = tables["project"], tables["handoff"]
         worst = {check: (0.0, "-") for check in CHECKS}
         timed = {check: 0 for check in CHECKS}
-        for port in sorted(set(project) | set(handoff)):
+        # The clock pairs through clear arcs first, then the ports by name
+        for port in sorted(set(project) | set(handoff), key=lambda name: (not name.startswith("clear arcs"), name)):
             for side, table in tables.items():
                 if port not in table:
                     failures.append(f"FAIL {item}: {port} is missing from the report of {SIDES[side]}")
@@ -188,7 +193,8 @@ def main():
         print(f"FAIL compare-handoff-sdc: {failed} failures over {len(runs)} runs, in {elapsed:.0f} s")
         return 1
     largest = max(max(worst["setup"][0], worst["hold"][0]) for _, _, _, worst, _ in rows)
-    print(f"PASS compare-handoff-sdc: {len(runs)} runs, every port alike within {args.limit_ps} ps "
+    print(f"PASS compare-handoff-sdc: {len(runs)} runs, every port and every pair of clocks through clear arcs "
+          f"alike within {args.limit_ps} ps "
           f"(largest {largest:.3f} ps), in {elapsed:.0f} s")
     return 0
 

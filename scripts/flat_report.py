@@ -28,7 +28,8 @@ def read_result(path):
     log = os.path.splitext(path)[0] + ".log"
     if not os.path.exists(path):
         raise Missing(f"no result in {path} ({first_error(log)})")
-    result = {"inputs": [], "pins": {}, "worst": {}, "violating": {}, "cases": [], "means": [], "references": []}
+    result = {"inputs": [], "pins": {}, "worst": {}, "violating": {}, "cases": [], "means": [], "references": [],
+              "clear": []}
     ended = False
     with open(path) as handle:
         for line in handle:
@@ -53,6 +54,12 @@ def read_result(path):
                 result["violating"].setdefault(fields[1], {})[fields[2]] = (int(fields[3]), fields[4])
             elif kind == "pin":
                 result["pins"][fields[1]] = fields[2:]
+            elif kind == "clear_pins":
+                result["clear_pins"] = fields[1:]
+            elif kind == "clear":
+                result["clear"].append(fields[1:])
+            elif kind == "assertion":
+                result.setdefault("assertion", []).append(fields[1:])
             elif kind == "seconds":
                 result["seconds"] = int(fields[1])
             elif kind == "end":
@@ -117,6 +124,29 @@ def timing(paths):
                 number, least = counts[name]
                 if number:
                     print(f"    {name}: {number} endpoints, worst {float(least):.3f} ns")
+        # Paths through the flops' clear arcs, which the worst slacks above include
+        if "clear_pins" not in result:
+            report("FAIL", f"flat-clear-arcs/{run}", "the result has no clear-arc figures")
+        else:
+            clears, outputs, enabled = result["clear_pins"]
+            print(f"    clear arcs: {clears} RESET_B pins, {outputs} outputs of their flops, "
+                  f"sta_preset_clear_arcs_enabled {enabled}")
+            for side, launch, capture, slack, start, end in result["clear"]:
+                if slack == "untimed":
+                    print(f"    through clear arcs, {launch} to {capture}, {SIDES[side]}: untimed")
+                else:
+                    print(f"    through clear arcs, {launch} to {capture}, {SIDES[side]}: {float(slack):.3f} ns, "
+                          f"{start} to {end}")
+        # Each reset's assertion must clear every flop of its domain before the next clock edge
+        if result["kind"] == "flat" and result["mode"] == "func":
+            for clock, arrival, earliest, period, margin, pin in result.get("assertion", []) or [["-"] * 6]:
+                if arrival in ("untimed", "-"):
+                    report("FAIL", f"flat-reset-assertion/{run}", f"{clock}: no reset assertion was timed")
+                    continue
+                report("PASS" if float(margin) >= 0 else "FAIL", f"flat-reset-assertion/{run}",
+                       f"{clock}: latest assertion {float(arrival):.3f} ns at {pin}, margin to the next edge "
+                       f"{float(margin):.3f} ns (period {float(period):.3f} ns, earliest clock arrival "
+                       f"{float(earliest):.3f} ns)")
         for clock, place, registers, mean in result["means"]:
             print(f"    mean arrival of {clock} at {registers} {place} registers: {float(mean):.3f} ns")
         print(f"    session time {result['seconds']} s")

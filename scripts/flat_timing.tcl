@@ -90,7 +90,9 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(FLAT_ROOT)
-source $::env(FLAT_SDC)
+foreach file $::env(FLAT_SDC) {
+  source $file
+}
 cd $here
 foreach clock [all_clocks] {
   set_propagated_clock $clock
@@ -112,8 +114,8 @@ proc emit {args} {
 emit run $mode $corner [expr {$tile_out eq "" ? "view" : "flat"}]
 
 # Record every input, so that a result older than its inputs can be told apart
-set inputs [concat $::env(FLAT_LIBS) [list $top_out/layout/final.v $top_out/parasitics/$corner.spef \
-  $::env(FLAT_SDC) $::env(FLAT_TILE_SDC) /opt/signoff/sdc.tcl]]
+set inputs [concat $::env(FLAT_LIBS) [list $top_out/layout/final.v $top_out/parasitics/$corner.spef] \
+  $::env(FLAT_SDC) [list $::env(FLAT_TILE_SDC) /opt/signoff/sdc.tcl]]
 if {$tile_out ne ""} {
   lappend inputs $tile_out/layout/final.v $tile_out/parasitics/$corner.spef
 }
@@ -237,6 +239,88 @@ foreach side {max min} {
     emit violating $side $group $count [expr {$least eq "" ? "-" : [ns $least]}]
   }
   progress "[dict size $violating] endpoints violate on $side"
+}
+
+# Worst paths through the flops' clear arcs, for each pair of clocks
+# Where the constraints set sta_preset_clear_arcs_enabled, a reset's assertion is timed from the
+# domain's synchronizer through the clear arc of each flop that it clears, in the top and in the
+# tiles, to what that flop feeds. Each pair's worst setup and hold path goes to the log as
+# report_checks gives it.
+set clears [get_pins -quiet -hierarchical */RESET_B]
+set cleared [get_pins -quiet -of_objects [get_cells -quiet -of_objects $clears] -filter "direction == output"]
+emit clear_pins [llength $clears] [llength $cleared] $sta_preset_clear_arcs_enabled
+# The pairs come from each path's own clocks, since OpenSTA finds no path for -from a clock together
+# with -through. Each pair keeps its slack and pins, because the next search frees the path ends.
+set clock_names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach side {max min} {
+  set worst {}
+  if {[llength $clears] && [llength $cleared]} {
+    foreach end [sta::find_timing_paths -path_delay $side -through $clears -through $cleared \
+        -sort_by_slack -group_path_count 100000000 -endpoint_path_count 1] {
+      set launch [get_property $end startpoint_clock]
+      set capture [get_property $end endpoint_clock]
+      if {$launch eq "" || $capture eq ""} continue
+      set pair [list [get_name $launch] [get_name $capture]]
+      set slack [$end slack]
+      if {![dict exists $worst $pair] || $slack < [lindex [dict get $worst $pair] 0]} {
+        dict set worst $pair [list $slack [get_property $end startpoint] [$end pin]]
+      }
+    }
+  }
+  foreach launch $clock_names {
+    foreach capture $clock_names {
+      if {![dict exists $worst [list $launch $capture]]} {
+        emit clear $side $launch $capture untimed - -
+        continue
+      }
+      lassign [dict get $worst [list $launch $capture]] slack start pin
+      emit clear $side $launch $capture [ns $slack] [get_full_name $start] [get_full_name $pin]
+      puts "\[flat\] worst $side path through clear arcs from $launch to $capture:"
+      report_checks -path_delay $side -from $start -through $clears -through $cleared -to $pin \
+        -format full_clock_expanded -digits 3
+    }
+  }
+}
+progress "paths through [llength $clears] clear arcs timed for each pair of clocks"
+
+# Reach of each reset's assertion
+# The constraints take a reset's assertion inside its own domain as a false path, because every flop
+# of the domain is cleared before the clock edge that follows the synchronizer's edge. For each
+# clock, the latest fall at a RESET_B pin on the paths launched by that clock is set against one
+# period plus the earliest clock arrival at any flop of the clock that has a clear.
+set earliest {}
+foreach pin $clears {
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+  if {[llength $clock_pin] != 1} continue
+  dict for {key seconds} [::clock_arrival::edges [lindex [[lindex $clock_pin 0] vertices] 0] rise min] {
+    lassign $key clock
+    if {![dict exists $earliest $clock] || $seconds < [dict get $earliest $clock]} {
+      dict set earliest $clock $seconds
+    }
+  }
+}
+set latest {}
+if {[llength $clears]} {
+  foreach end [sta::find_timing_paths -unconstrained -path_delay max -fall_to $clears \
+      -group_path_count 100000000 -endpoint_path_count 1] {
+    set launch [get_property $end startpoint_clock]
+    if {$launch eq ""} continue
+    set clock [get_name $launch]
+    if {![dict exists $latest $clock] || [$end data_arrival_time] > [lindex [dict get $latest $clock] 0]} {
+      dict set latest $clock [list [$end data_arrival_time] [get_full_name [$end pin]]]
+    }
+  }
+}
+foreach clock $clock_names {
+  if {![dict exists $latest $clock] || ![dict exists $earliest $clock]} {
+    emit assertion $clock untimed - - - -
+    continue
+  }
+  lassign [dict get $latest $clock] arrival pin
+  set period [expr {[get_property [get_clocks $clock] period] * 1e-9}]
+  set margin [expr {$period + [dict get $earliest $clock] - $arrival}]
+  emit assertion $clock [ns $arrival] [ns [dict get $earliest $clock]] [ns $period] [ns $margin] $pin
+  progress "$clock: latest assertion [ns $arrival] ns at $pin, earliest clock arrival [ns [dict get $earliest $clock]] ns, margin [ns $margin] ns"
 }
 
 # Worst slack through every tile pin

@@ -154,9 +154,10 @@ class Handoff:
         if not modes:
             raise HandoffError(f"signoff/{block}.toml has no [[mode]]")
         for mode in modes:
-            if len(mode.get("sdc", [])) != 1:
-                raise HandoffError(f"{block} mode {mode.get('name')} has {len(mode.get('sdc', []))} SDC files, and the hand-off takes one")
-            self.signed(report, mode["sdc"][0], f"{block}'s {mode['name']} constraints")
+            if not mode.get("sdc"):
+                raise HandoffError(f"{block} mode {mode.get('name')} has no SDC file")
+            for name in mode["sdc"]:
+                self.signed(report, name, f"{block}'s {mode['name']} constraints")
         try:
             handoff_sdc.write(self, block, config, report, odb)
         except handoff_sdc.ConstraintsError as error:

@@ -64,7 +64,7 @@ def read_table(path):
 def write(handoff, block, config, report, odb):
     folder = handoff.out / block
     figures = report.get("figures", {})
-    modes = [(mode["name"], mode["sdc"][0]) for mode in config["mode"]]
+    modes = [(mode["name"], list(mode["sdc"])) for mode in config["mode"]]
 
     # A project macro's view must be the one that sign-off read
     def view(macro, role):
@@ -104,7 +104,7 @@ def write(handoff, block, config, report, odb):
             table = handoff.work / f"{block}.{mode}.{corner}.arrivals.tsv"
             table.unlink(missing_ok=True)
             env = {"HANDOFF_SDC_MODE": mode, "HANDOFF_SDC_CORNER": corner, "HANDOFF_SDC_ROLE": ROLES[corner],
-                   "HANDOFF_SDC_CONSTRAINTS": constraints, "HANDOFF_SDC_ROOT": str(handoff.root),
+                   "HANDOFF_SDC_CONSTRAINTS": " ".join(constraints), "HANDOFF_SDC_ROOT": str(handoff.root),
                    "HANDOFF_SDC_LIBS": " ".join(str(path) for path in libs),
                    "HANDOFF_SDC_LIB_LABELS": " ".join(label(path) for path in libs),
                    "HANDOFF_SDC_ODB": str(odb), "HANDOFF_SDC_ODB_LABEL": handoff.label(odb),
@@ -139,8 +139,8 @@ def write(handoff, block, config, report, odb):
                                    f"and sign-off's is {figures[key]:.6f} ns")
         target = folder / sdc_name(block, mode, corner)
         handoff.need(target, f"{block}'s {mode} constraints at {corner}")
-        handoff.origin[target] = f"{GENERATOR} from {constraints} on {handoff.label(odb)} at {corner}"
-        say(f"  {target.relative_to(handoff.out)} from {constraints}")
+        handoff.origin[target] = f"{GENERATOR} from {' and '.join(constraints)} on {handoff.label(odb)} at {corner}"
+        say(f"  {target.relative_to(handoff.out)} from {' and '.join(constraints)}")
 
     rows = ["mode,clock,corner,reference_pin,mean_ns,arrival_ns," + ",".join(f"offset_{corner}_ps" for corner in CORNERS)]
     for mode, _ in modes:

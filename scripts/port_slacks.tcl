@@ -24,7 +24,9 @@ if {$side eq "project"} {
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(PORT_SLACKS_ROOT)
-  source $sdc
+  foreach file $sdc {
+    source $file
+  }
   cd $here
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
@@ -61,7 +63,7 @@ if {$side eq "project"} {
 } else {
   error "unknown side $side"
 }
-progress "[file tail $sdc] read"
+progress "[join [lmap file $sdc { file tail $file }] {, }] read"
 
 # Time with sign-off's analysis settings
 sta::set_analysis_type_cmd on_chip_variation
@@ -88,6 +90,41 @@ while {[$iterator has_next]} {
   incr count
 }
 $iterator finish
+
+# Write the worst setup and hold slack of the paths through the flops' clear arcs, for each pair of
+# clocks, so that constraints that time those arcs differently are told apart
+set clears [get_pins -quiet -hierarchical */RESET_B]
+set cleared [get_pins -quiet -of_objects [get_cells -quiet -of_objects $clears] -filter "direction == output"]
+# The pairs come from each path's own clocks, since OpenSTA finds no path for -from a clock together
+# with -through.
+set worst {}
+if {[llength $clears] && [llength $cleared]} {
+  foreach delay {max min} {
+    foreach end [find_timing_paths -path_delay $delay -through $clears -through $cleared \
+        -group_path_count 100000000 -endpoint_path_count 1] {
+      set launch [get_property $end startpoint_clock]
+      set capture [get_property $end endpoint_clock]
+      if {$launch eq "" || $capture eq ""} continue
+      set key [list $delay [get_name $launch] [get_name $capture]]
+      set value [get_property $end slack]
+      if {![dict exists $worst $key] || $value < [dict get $worst $key]} {
+        dict set worst $key $value
+      }
+    }
+  }
+}
+set pairs 0
+set names [lsort [lmap clock [all_clocks] { get_name $clock }]]
+foreach launch $names {
+  foreach capture $names {
+    set slacks [lmap delay {max min} {
+      expr {[dict exists $worst [list $delay $launch $capture]] ?
+        [format %.6f [dict get $worst [list $delay $launch $capture]]] : "untimed"}
+    }]
+    puts $handle "clear\t$launch>$capture\t[lindex $slacks 0]\t[lindex $slacks 1]"
+    incr pairs
+  }
+}
 puts $handle "end"
 close $handle
-progress "$count ports written to [file tail $result]"
+progress "$count ports and $pairs clock pairs through clear arcs written to [file tail $result]"

@@ -114,6 +114,7 @@ step reset_sim make --no-print-directory reset-sim RESET_TOP_NETLIST="$(pwd)/$to
 step topmetal2 make --no-print-directory check-topmetal2 GDS_TOP="$top_results/6_final.gds"
 step diodes make --no-print-directory count-diodes ANTENNA_TOP_RESULTS="$(pwd)/$top_results"
 step prove_mutant29 make --no-print-directory prove-mutant29
+step sram_scramble make --no-print-directory sram-scramble
 step supply_sources make --no-print-directory check-supply-sources SUPPLY_ODB="$(pwd)/$top_results/6_final.odb" SUPPLY_CONFIG="$(pwd)/$top_config"
 step congestion_map make --no-print-directory congestion-map OUTLINE_PNG="$(pwd)/build/outline/xtc_top_congestion.png"
 step sram_paths make --no-print-directory sram-paths
@@ -137,6 +138,7 @@ step top_floorplan_cases make --no-print-directory test-check-floorplan-top
 step lef_antenna_cases make --no-print-directory test-lef-antenna
 step supply_sources_cases make --no-print-directory test-supply-sources SUPPLY_ODB="$(pwd)/$top_results/6_final.odb" SUPPLY_CONFIG="$(pwd)/$top_config"
 step prove_mutant29_cases make --no-print-directory test-prove-mutant29
+step sram_scramble_cases make --no-print-directory test-sram-scramble
 
 # Collect the top's sign-off, then time the hierarchy flat from both levels' extraction
 echo "[signoff] top_signoff: waiting"
@@ -152,6 +154,7 @@ grep -E '^(PASS|FAIL|ERROR|N/A)|^SIGNOFF ' "$logs/top_signoff.log" | sed 's/^/  
 step flat_timing make --no-print-directory flat-timing TOP_OUT=build/signoff/xtc_top
 step flat_compare make --no-print-directory flat-compare TOP_OUT=build/signoff/xtc_top
 step flat_compare_cases make --no-print-directory test-flat-compare TOP_OUT=build/signoff/xtc_top
+step flat_assertion_cases make --no-print-directory test-flat-assertion
 step sram_paths_routed make --no-print-directory sram-paths OUTLINE_ODB="$(pwd)/$top_results/6_final.odb" \
   SRAM_PARASITICS="$(pwd)/build/signoff/xtc_top/parasitics"
 

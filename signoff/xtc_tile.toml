@@ -19,7 +19,7 @@ gds = "build/xtc_tile/results/ihp-sg13g2/xtc_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/xtc_tile.func.sdc"]
+sdc = ["constraints/xtc_tile.func.sdc", "constraints/xtc_tile_clear_arcs.sdc"]
 
 [[mode]]
 name = "shift"

@@ -66,7 +66,7 @@ gds = "build/xtc_top/results/ihp-sg13g2/xtc_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/xtc_top.func.sdc"]
+sdc = ["constraints/xtc_top.func.sdc", "constraints/xtc_top_clear_arcs.sdc"]
 
 [[mode]]
 name = "shift"

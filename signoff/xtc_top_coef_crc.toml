@@ -68,7 +68,7 @@ gds = "build/xtc_top/results/ihp-sg13g2/xtc_top/coef_crc/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/xtc_top.func.sdc"]
+sdc = ["constraints/xtc_top.func.sdc", "constraints/xtc_top_clear_arcs.sdc"]
 
 [[mode]]
 name = "shift"
@@ -125,7 +125,7 @@ max = 104.3
 [frozen]
 start = "build/xtc_top/results/ihp-sg13g2/xtc_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO adds the COEF_CRC flops, crc_write and core_released with the new cfg_clk branch (one split buffer and its leaves, named coef_crc_clk*), and removes the old gates and hold delays that the changed configuration registers no longer read (specification, Release 1.2 ECO)"
+reason = "The ECO adds the COEF_CRC flops, crc_write and core_released with the new cfg_clk branch (one split buffer and its leaves, named coef_crc_clk*), and the core reset's branch to the pixel handshake flops (a bypass mux and its buffer), and removes the old gates and hold delays that the changed configuration registers no longer read (specification, Release 1.2 ECO)"
 except = [
   "u_config.coef_crc*", "u_config.crc_write*", "core_released*", "coef_crc_clk*",
   # removed cells, written by make coef-crc-except: begin

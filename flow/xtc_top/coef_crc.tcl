@@ -613,6 +613,57 @@ dict for {name other} $registers {
 [$released findITerm CLK] connect $best
 puts "ECO: core_released on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its nearest register"
 
+# Give the pixel handshake flops a branch of the core reset of their own
+# Over the shared tree the reset's assertion reached pix_out_valid and pix_in_ready through their
+# flops' clear arcs 1.8 and 0.6 ns after the output budget allows (slow corner). A copy of the
+# synchronizer's scan bypass mux with the same inputs drives them alone through one buffer.
+set core_sync [dict get $registers u_core_reset_sync.stage_second]
+set core_mux ""
+foreach load [crc_loads [[$core_sync findITerm Q] getNet]] {
+  if {[string match sg13g2_mux2_* [[[$load getInst] getMaster] getName]]} {
+    set core_mux [$load getInst]
+  }
+}
+if {$core_mux eq ""} {
+  utl::error FLW 1015 "No scan bypass mux reads [$core_sync getName]."
+}
+set handshake_flops [list [dict get $registers u_feeder.output_busy] [dict get $registers u_beat_sequencer.pix_in_ready]]
+set core_tree [crc_tree_nets [[$core_mux findITerm X] getNet]]
+foreach inst $handshake_flops {
+  if {[[$inst findITerm RESET_B] getNet] ni $core_tree} {
+    utl::error FLW 1016 "[$inst getName] is not on the core reset tree of [$core_mux getName]."
+  }
+}
+set branch_mux [odb::dbInst_create $block [$db findMaster sg13g2_mux2_2] core_reset_ports_mux]
+foreach pin {A0 A1 S} {
+  [$branch_mux findITerm $pin] connect [[$core_mux findITerm $pin] getNet]
+}
+set branch_root [odb::dbNet_create $block core_reset_ports_root]
+[$branch_mux findITerm X] connect $branch_root
+set branch_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] core_reset_ports_buf]
+[$branch_buffer findITerm A] connect $branch_root
+set branch_net [odb::dbNet_create $block core_reset_ports]
+[$branch_buffer findITerm X] connect $branch_net
+set flop_x 0
+set flop_y 0
+foreach inst $handshake_flops {
+  [$inst findITerm RESET_B] disconnect
+  [$inst findITerm RESET_B] connect $branch_net
+  lassign [crc_xy $inst] x y
+  incr flop_x [expr {$x / [llength $handshake_flops]}]
+  incr flop_y [expr {$y / [llength $handshake_flops]}]
+}
+
+# Start the mux beside the old one and the buffer halfway to the flops
+lassign [$core_mux getLocation] mux_x mux_y
+$branch_mux setLocation $mux_x $mux_y
+$branch_buffer setLocation [expr {($mux_x + $flop_x) / 2}] [expr {($mux_y + $flop_y) / 2}]
+foreach inst [list $branch_mux $branch_buffer] {
+  $inst setOrient R0
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [join [lmap inst $handshake_flops { $inst getName }] { and }] reset from [$branch_mux getName] beside [$core_mux getName]"
+
 # Legalize the new cells alone: every old cell is locked
 set locked {}
 foreach inst [$block getInsts] {
