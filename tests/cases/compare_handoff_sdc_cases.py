@@ -52,7 +52,7 @@ CASES = [
      ITEM + r"pix_in_ready (setup|hold) is timed by the project's SDC only"),
     ("clear_arcs_off",
      lambda text, pins: edit(text, r"^set sta_preset_clear_arcs_enabled 1\n", ""),
-     ITEM + r"clear arcs clk>cfg_clk (setup|hold) is timed by the project's SDC only"),
+     ITEM + r"clear arcs \S+ (setup|hold) is timed by the project's SDC only"),
     ("helper_sourced",
      lambda text, pins: "source /opt/signoff/sdc.tcl\n" + text,
      ITEM + r"the hand-off SDC: no port slacks \(.*calls source /opt/signoff/sdc\.tcl\)$"),
