@@ -52,11 +52,13 @@ coefficient load check for release 1.2. The status column says what has run so f
      - ``cfg_rst_n`` pulsed during a load set ENABLE back to 1 over a half-loaded image, and its
        asynchronous assertion could cut a write's two shifts to one.
      - medium
-     - ENABLE resets to 0. Every flop takes its domain's reset synchronously (DR11). A started
-       pair of shifts finishes in the core domain.
+     - ENABLE resets to 0. Every flop takes its domain's synchronized reset, which asserts and
+       releases on a clock edge (DR11). A started pair of shifts finishes in the core domain.
      - Bench run ``test=cfg_reset``: ``cfg_rst_n`` in each ``clk`` cycle of a COEF_DATA transfer
-       and in mid-load. The crossings check of sign-off.
-     - met: bench passes; crossings pass at both levels (run ``signoff_full``)
+       and in mid-load. The crossings check of sign-off. Sign-off slack of the configuration
+       reset's assertion through the flops' clear arcs into ``clk``.
+     - met: bench passes; crossings pass at both levels; the assertion into ``clk`` meets setup by
+       +2.738 ns (slow) and hold by +0.720 ns (fast) (run ``release_1_2_2b``)
    * - DR5
      - ``rst_n`` alone at beat 300, stream resumed at beat 305. The count restarted in mid-row and
        the next row read misplaced, never-written SRAM words.
@@ -117,12 +119,17 @@ coefficient load check for release 1.2. The status column says what has run so f
        asynchronously feed the flops that launch into the core, which can capture a mix of old and
        cleared bits and hand the core a wrong word.
      - high
-     - ``xtc_reset_sync`` asserts and releases each domain's reset synchronously, and every flop of
-       the domain takes it, so static timing covers both edges as recovery and removal. The minimum
-       reset lengths include the synchronizer stages.
-     - Bench run ``test=cfg_reset`` (``cfg_rst_n`` in each cycle of a transfer). Sign-off recovery
-       and removal slack and crossings.
-     - fixed; bench passes
+     - ``xtc_reset_sync`` asserts and releases each domain's reset on a clock edge, and every flop
+       of the domain takes it on its clear. Static timing covers the release as recovery and
+       removal, and the assertion through the flops' clear arcs into the other domain and the
+       handshake and AXI outputs. Inside its own domain the assertion is a false path, since it
+       clears every flop before the next edge. The minimum reset lengths include the synchronizer
+       stages.
+     - Bench run ``test=cfg_reset`` (``cfg_rst_n`` in each cycle of a transfer). Sign-off recovery,
+       removal and clear-arc slack, and crossings. Flat timing's reset-assertion margin.
+     - fixed; bench passes; core reset into ``cfg_clk`` setup +0.619 ns (slow), hold +0.904 ns (fast),
+       configuration reset into ``clk`` setup +2.738 ns (slow), hold +0.720 ns (fast); assertion margin
+       1.933 ns (slow) (run ``release_1_2_2b``)
    * - DR12
      - The crossings were timed with ``cfg_clk`` and ``clk`` aligned at the ports, although an
        integrator's divider delivers ``cfg_clk`` late. A status bit could then be captured a cycle
@@ -204,14 +211,17 @@ coefficient load check for release 1.2. The status column says what has run so f
        unchanged.
      - high
      - ``rst_n`` restarts COEF_CRC too. The core domain sends its reset state on one new wire from
-       a synchronously reset register, since ``core_idle`` cannot tell a reset from a running row.
+       a register that the synchronized core reset clears, since ``core_idle`` cannot tell a reset
+       from a running row. The assertion's path through that register into COEF_CRC is timed.
      - Bench run in the ECO's patch with ``rst_n`` alone between two COEF_DATA writes and between
        the two shifts of one, then the rest of the load, checking that COEF_CRC matches only the
        writes after the reset.
      - passes: ``core_released`` restarts COEF_CRC; bench test ``crc_core_reset`` pulses ``rst_n``
        between writes 170 and 171 of a full load and at each ``clk`` cycle 0 to 11 of one write
        (SLVERR at 0 to 5, OKAY at 6 to 11), each followed by the rest of a load, and COEF_CRC
-       matches only the writes answered OKAY after the reset (release 1.2 run)
+       matches only the writes answered OKAY after the reset (release 1.2 run); the core reset's
+       assertion into ``cfg_clk``, ``core_released`` included, meets setup by +0.619 ns (slow) and hold
+       by +0.904 ns (fast) (run ``release_1_2_2b``)
    * - DR20
      - The ``cfg_clk`` tree has about ten leaves for 75 flops. Hanging 32 more flops on them puts
        10 or 11 sinks on a leaf, over the fanout limit, while four new leaf buffers would fail the

@@ -351,8 +351,8 @@ constraints.
 
 ``make compare-handoff-sdc`` times both levels on the signed-off layouts in each mode at each
 corner, once with the project's SDC as sign-off reads it and once with the hand-off SDC alone in
-OpenSTA, and compares the setup and hold slack at every port. They agreed to within 1 fs at every
-port in all 12 runs.
+OpenSTA, and compares the setup and hold slack at every port and of the worst path through the
+clear arcs for each pair of clocks. They agreed to within 1 fs everywhere in all 12 runs.
 
 Resets
 ------
@@ -505,8 +505,9 @@ figures on its own layer.
        rules and scales the capacitance by 1.12 for max RC and 0.88 for min RC.
    * - ``xtc_top.MODE.CORNER.sdc``
      - ``func``, ``shift`` at each corner
-     - the project's SDC, port by port on the signed-off top (``compare-handoff-sdc``), which
-       sign-off timed with setup +0.401 ns (slow) and hold +0.018 ns (fast)
+     - the project's SDC, port by port and for the paths through the clear arcs of each pair of
+       clocks on the signed-off top (``compare-handoff-sdc``), which sign-off timed with setup
+       +0.405 ns (slow) and hold +0.030 ns (fast)
    * - ``xtc_top.pins.csv``, ``xtc_top.clock_arrival.csv``, ``xtc_top.reference_pins.csv``
      -
      - the final database and the sign-off report they were written from
@@ -534,8 +535,8 @@ ideal clocks it adds the latency at the tile pins at the clock net's slew, which
 the views whose latency is the value at the smallest slew, and those copies are not handed off.
 
 Time the macro at the chip level flat, from both levels' netlists and SPEF (each tile's with
-``read_spef -path``). Flat timing met every corner and mode, with setup +0.530 ns at the slow
-corner and hold +0.018 ns at the fast corner (``flat-timing``).
+``read_spef -path``). Flat timing met every corner and mode, with setup +0.534 ns at the slow
+corner and hold +0.022 ns at the fast corner (``flat-timing``), the clear arcs timed in ``func``.
 
 Power
 -----
@@ -551,10 +552,10 @@ Open items
 
 - The constraints time the functional and shift modes only. A capture cycle with ``scan_mode``
   high and ``scan_en`` low is not constrained.
-- Flat hold slack at the fast corner is +0.018 ns, from the feeder's row-memory write data to an
-  SRAM's ``A_DIN``. The ECO's routing differs between clean builds, and in run
-  ``release_1_2_1`` of the same commit it was +0.006 ns, from the coefficient read-back register on
-  ``clk`` to AXI read data on ``cfg_clk``, a path that the ECO rebuilt. The chip's own variation
+- Flat hold slack at the fast corner is +0.022 ns, from ``pix_in_data[36]`` to the input skid
+  buffer. The ECO's routing differs between clean builds, and in run ``release_1_2_1`` of
+  release 1.2's design it was +0.006 ns, from the coefficient read-back register on ``clk`` to AXI
+  read data on ``cfg_clk``, a path that the ECO rebuilt. The chip's own variation
   model must not be more pessimistic than the 5% OCV that the macro was closed with.
 - The LEF's antenna figures are gate and diffusion areas only, with no partial metal areas. The
   tile's ``scan_mode`` pin drives no gate inside the tile, so its LEF gives that pin a diffusion

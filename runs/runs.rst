@@ -315,3 +315,44 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (kit deck with extra rules)
      - 267,303 (top), 377,595 (tile); power 103.782 mW
+   * - ``clear_arcs_probe``
+     - rebuild of ``3e47f03`` (release 1.2.1's design), sign-off timing with the clear arcs timed
+       and no exception: the core reset into ``clk`` registers, the output beat, the scan outputs
+       and the row memories missed, into ``cfg_clk`` it met (``runs/release_1_2_2.rst``)
+     - -3.441 (through clear arcs)
+     - not read
+     - +0.481 (through clear arcs)
+     - 0
+     - not run
+     - not read
+   * - ``reset_branch_probe``
+     - the same build with the ECO's reset branch and the clear-arc exceptions: sign-off timing of
+       the top passed, as did frozen, equiv, rtl, crossings and the ECO's goals; flat timing
+       passed at every corner in ``func``
+     - +0.405 (top), +0.534 (flat)
+     - 0.00
+     - +0.030 (top), +0.022 (flat)
+     - 0
+     - not run
+     - not read
+   * - ``release_1_2_2``
+     - clean checkout of ``0a14378``: the tile's plain run failed mutants (mutant 29's proof
+       undecided), its ``--release`` run passed, the top's plain run failed ``levels`` alone;
+       stopped after it (``runs/release_1_2_2.rst``)
+     - +0.405 (top), +0.147 (tile)
+     - 0.00
+     - +0.030 (top), +0.029 (tile)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 267,363 (top); power 103.783 mW
+   * - ``release_1_2_2b``
+     - a second clean checkout of ``0a14378``: SIGNOFF PASS at both levels plain and on the
+       tile's ``--release``; the top's ``--release`` failed ``record`` alone, on release 1.2.1's
+       figures in the committed file; hand-off from the PASS verdicts with its checks;
+       ``make signoff`` 38 passed, 1 failed, 125 min
+     - +0.405 (top), +0.147 (tile), +0.534 (flat)
+     - 0.00
+     - +0.030 (top), +0.029 (tile), +0.022 (flat)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 267,363 (top), 377,595 (tile); power 103.785 mW
