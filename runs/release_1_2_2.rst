@@ -154,8 +154,32 @@ therefore not signed off. Release 1.2.3 (commit ``c95fe7e``) is release 1.2.2 wi
 of these layouts, and the ``test-compare-handoff-sdc`` case without the clear-arc line made to
 accept a miss on any pair of clocks, since only the first five misses of a run are printed.
 
-Release 1.2.3's clean-checkout ``make signoff`` (run ``release_1_2_3``) had not ended when this
-record was written.
+With ``runs/signoff.csv`` as ``release_1_2_2b`` recorded it, which is the file that ``c95fe7e``
+commits, the top's ``--release`` run was repeated alone in that run's build
+(``signoff run signoff/xtc_top_coef_crc.toml --release -j 8 --out build/signoff_release2/xtc_top``,
+04:20 to 04:49)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xtc_top: 32 passed; not applicable: rebuilt, faults
+
+So the layouts of ``release_1_2_2b`` have ``SIGNOFF PASS`` at both levels, plain and
+``--release``, but not from one ``make signoff``.
+
+Release 1.2.3's clean-checkout ``make signoff`` (run ``release_1_2_3``, from 03:12, 8 threads,
+``SIGNOFF_HANDOFF_ACCEPT_FAIL="xtc_tile:mutants xtc_top:levels"``) failed the tile's plain run on
+the same proof::
+
+    SIGNOFF FAIL xtc_tile (not signed off): 27 passed; failed: mutants
+    proof of mutant 15: equivalent, 8.46 s
+    proof of mutant 29: undecided (no 'Networks are equivalent' line)
+    SIGNOFF PASS xtc_tile: 29 passed      (--release)
+    proof of mutant 15: equivalent, 7.90 s
+    proof of mutant 29: equivalent, 10.01 s
+
+The top's runs then fail ``levels``, which reads the tile's plain verdict, and the hand-off comes
+from the FAIL verdicts marked as not signed off. The top's plain and ``--release`` runs of ``release_1_2_3`` had not ended when this record was written. Of the six tile runs of
+``0a14378`` and ``c95fe7e``, mutant 29's proof ended undecided in two, and decided in 7.58 to
+10.01 s in the other four.
 
 Reset assertion through the clear arcs
 --------------------------------------

@@ -356,3 +356,21 @@ Area is the standard-cell area without fill, macros excluded.
      - 0
      - 0 (kit deck with extra rules)
      - 267,363 (top), 377,595 (tile); power 103.785 mW
+   * - ``release_1_2_2b``, top ``--release`` repeated
+     - the top's ``--release`` run alone in ``release_1_2_2b``'s build, with ``runs/signoff.csv`` as
+       that run recorded it (``c95fe7e``): ``SIGNOFF PASS xtc_top: 32 passed``
+     - +0.405
+     - 0.00
+     - +0.030
+     - 0
+     - 0 (kit deck)
+     - 267,363
+   * - ``release_1_2_3``
+     - clean checkout of ``c95fe7e``: the tile's plain run failed mutants (mutant 29's proof
+       undecided), its ``--release`` run passed; the top's runs fail ``levels`` on that verdict
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
