@@ -177,7 +177,7 @@ the same proof::
     proof of mutant 29: equivalent, 10.01 s
 
 The top's runs then fail ``levels``, which reads the tile's plain verdict, and the hand-off comes
-from the FAIL verdicts marked as not signed off. The top's plain and ``--release`` runs of ``release_1_2_3`` had not ended when this record was written. Of the six tile runs of
+from the FAIL verdicts marked as not signed off. The top's plain run of ``release_1_2_3`` ended ``SIGNOFF FAIL xtc_top (not signed off): 30 passed; failed: levels``, every other check passing; its ``--release`` run had not ended when this record was written. Of the six tile runs of
 ``0a14378`` and ``c95fe7e``, mutant 29's proof ended undecided in two, and decided in 7.58 to
 10.01 s in the other four.
 
