@@ -176,8 +176,17 @@ the same proof::
     proof of mutant 15: equivalent, 7.90 s
     proof of mutant 29: equivalent, 10.01 s
 
-The top's runs then fail ``levels``, which reads the tile's plain verdict, and the hand-off comes
-from the FAIL verdicts marked as not signed off. The top's plain run of ``release_1_2_3`` ended ``SIGNOFF FAIL xtc_top (not signed off): 30 passed; failed: levels``, every other check passing; its ``--release`` run had not ended when this record was written. Of the six tile runs of
+The hand-off then comes from the FAIL verdicts, marked as not signed off. The top's plain run of ``release_1_2_3`` ended ``SIGNOFF FAIL xtc_top (not signed off): 30
+passed; failed: levels`` (``fail xtc_tile: build/signoff/xtc_tile/report.json says FAIL``), every
+other check passing. Its ``--release`` run passed, ``levels`` and ``record`` included::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS xtc_top: 32 passed; not applicable: rebuilt, faults
+
+Release 1.2.3 therefore has ``SIGNOFF PASS`` at both levels with ``--release`` from one
+clean-checkout run, and its plain tile run failed on mutant 29's proof alone. Its top read setup
++0.405 ns and hold +0.011 ns, within the ECO's spread between builds. Of the six tile runs of
 ``0a14378`` and ``c95fe7e``, mutant 29's proof ended undecided in two, and decided in 7.58 to
 10.01 s in the other four.
 
