@@ -176,7 +176,10 @@ the same proof::
     proof of mutant 15: equivalent, 7.90 s
     proof of mutant 29: equivalent, 10.01 s
 
-The hand-off then comes from the FAIL verdicts, marked as not signed off. The top's plain run of ``release_1_2_3`` ended ``SIGNOFF FAIL xtc_top (not signed off): 30
+The run ended ``signoff: 37 passed, 2 failed`` (``tile_signoff``, ``top_signoff``) at 05:36,
+144 min. Its hand-off came from the FAIL verdicts through ``--accept-fail``, and its MANIFEST marks
+both levels ``NOT SIGNED OFF``. ``check-handoff`` passed at both levels (6 and 9 checks), and
+``compare-handoff-sdc`` passed its 12 runs at 0.000 ps and its cases 8 of 8. The top's plain run of ``release_1_2_3`` ended ``SIGNOFF FAIL xtc_top (not signed off): 30
 passed; failed: levels`` (``fail xtc_tile: build/signoff/xtc_tile/report.json says FAIL``), every
 other check passing. Its ``--release`` run passed, ``levels`` and ``record`` included::
 

@@ -367,10 +367,11 @@ Area is the standard-cell area without fill, macros excluded.
      - 267,363
    * - ``release_1_2_3``
      - clean checkout of ``c95fe7e``: the tile's plain run failed mutants (mutant 29's proof
-       undecided), its ``--release`` run passed; the top's runs fail ``levels`` on that verdict
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+       undecided), the top's plain run ``levels`` alone; both ``--release`` runs SIGNOFF PASS;
+       hand-off marked not signed off; ``make signoff`` 37 passed, 2 failed, 144 min
+     - +0.405 (top), +0.147 (tile)
+     - 0.00
+     - +0.011 (top), +0.029 (tile)
+     - 0
+     - 0 (kit deck with extra rules)
+     - 267,346 (top); power 103.785 mW
